@@ -1,0 +1,301 @@
+Lipari-DEMOD design plan
+========================
+
+Lipari-DEMOD is a VDE-TER burst demodulator for VDES coastal stations. It
+serves four antenna sectors, each one 100 kHz channel or its 50 and 25 kHz
+subchannels, for 16 channel units of 19.2 ksymbol/s. Samples enter on a
+source-synchronous port on the west side, are stored per slot in ten burst
+banks, searched for sync, estimated, equalized in parallel lanes and demapped
+to 4-bit LLRs, which leave on the soft-bit port on the east side. The core runs
+at 115.2 MHz in IHP SG13G2. The chip is one flat level, ``lipari_demod``, with
+78 pads, seal ring and fill. The pins, registers and packet formats are in the
+interface document.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   sample port -> capture -> FIFO -> decoder -> writer -> burst banks (10)
+                                         |                    |
+                                   configuration         front end
+                                                  (detector, estimator)
+                                                         |        \
+                                                  burst descriptors  pilot macros (2)
+                                                         |        /
+                                                     scheduler -> lanes (LANES)
+                                                                     |
+                                         soft-bit port <- output (demapper, packing, status)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Memories
+   * - input
+     - capture on ``sample_clk``, clock-crossing FIFO, word decoder,
+       configuration registers, slot control, bank writer and bank ownership
+     - none
+   * - bank
+     - ten bank collars and the controller that grants one access a cycle
+     - 10 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - front end
+     - hard-limited sync detection and preamble and pilot estimation, one
+       unit at a time
+     - 2 x ``RM_IHPSG13_1P_512x32_c2_bm_bist``, one per slot parity
+   * - lane (x ``LANES``)
+     - six-tap complex T/2 equalizer, training, pilot-aided decision-directed
+       LMS, second-order phase loop
+     - none
+   * - output
+     - max-log demapper, word packing, status words, soft-bit port
+     - none
+   * - test
+     - TAP, memory BIST sequencer, test clock mux, reset synchronizers
+     - none
+
+``LANES`` is 2. It was chosen after the first synthesis as the value that
+brings the cell count nearest the planned 32,000 (see the run records).
+
+Slots and burst memory
+----------------------
+
+A sample is 16 bits, I in bits 15:8 and Q in bits 7:0, and a 64-bit bank word
+holds four consecutive samples of one tag, sample 4a in bits 15:0. A tag
+carries 1,024 samples a slot, which is 256 words, so a slot of 16 tags fills
+4,096 words, exactly eight banks of 512 words. Each bank holds one eighth of
+the slot for every tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value for sample k of tag t in a slot starting at bank B
+   * - bank
+     - (B + k / 128) mod 10
+   * - address
+     - 32 t + (k mod 128) / 4
+   * - bits
+     - 16 (k mod 4) + 15 down to 16 (k mod 4)
+
+The writer stores each sample on its own, with the bit mask selecting its
+16 bits, so it needs no staging registers. A unit of width w on first tag f
+reads stream sample k at tag f + (k mod w), sample k / w of that tag.
+
+Slot s starts at bank 8s mod 10. It needs all eight of its banks only after
+the slot before the last has left the chip, so at most two slots hold banks at
+once, and a third can only drop samples until a slot is released. A bank is
+free for a write when no older slot that holds it is still draining. Pilot
+macro s mod 2 belongs to slot s in the same way.
+
+Settings per slot
+~~~~~~~~~~~~~~~~~
+
+A taken strobe copies the pending configuration into a ``slot_config_t`` for
+the slot that it starts (number, base bank, plan, modulation, sync threshold).
+The front end takes that record from a queue when it starts the slot and never
+looks at newer settings until the slot is done. It then sends each burst to a
+lane as a ``burst_t`` (base bank, first tag, width, modulation, sync offset,
+frequency and phase, pilot macro). Nothing downstream of the front end reads
+the configuration registers, so a strobe can come while any number of bursts
+of earlier slots are in flight.
+
+Unit interfaces
+---------------
+
+All units run on ``core_clk`` apart from the sample capture and the TAP.
+Streams use ``valid`` and ``ready`` and move a word when both are high.
+
+Bank access
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Rule
+   * - write (writer)
+     - ``write_valid``, bank, address, 2-bit sample position and 16-bit sample.
+       Always taken in the cycle it is offered.
+   * - read r (front end is 0, lane l is l + 1)
+     - ``read_request``, bank and address, held until ``read_grant``. Data
+       arrives on the shared 64-bit read bus with ``read_valid[r]`` exactly
+       ``READ_LATENCY`` (5) cycles after the grant.
+   * - arbitration
+     - one access a cycle over all banks; a write wins, and the readers
+       take turns (round robin)
+   * - pilot write (front end)
+     - macro, address and 32-bit entry, always taken
+   * - pilot read (lanes)
+     - request, macro and address, held until granted; data ``PILOT_LATENCY``
+       (3) cycles after the grant; round robin between lanes
+
+The bank read pipeline is: arbitration, the stack's shared address register,
+the SRAM, the collar's read register beside the SRAM pins, then the stack's
+read bus register, and the final merge of the north and south buses.
+
+Writer to front end
+~~~~~~~~~~~~~~~~~~~
+
+The writer offers one ``slot_config_t`` per taken strobe on a queue of depth
+two. It also shows ``fill_slot`` (the number of the slot being written) and
+``fill_banks`` (how many of its banks every tag has completed, 0 to 8). Bank b
+of slot s can be read once ``fill_slot`` is past s or ``fill_banks`` is past b.
+
+Front end to lanes
+~~~~~~~~~~~~~~~~~~
+
+For each slot the front end sends its found bursts, widest first and by
+ascending first tag within a width, and then one slot-end marker that carries
+the mask of active units whose preamble was not found. The scheduler gives
+each burst to the lane with the least work of that slot in symbols (lowest
+lane first on a tie), so the widest bursts are spread first, and copies the
+slot-end marker to every lane. Each lane has a queue of 17 entries.
+
+Lanes to output
+~~~~~~~~~~~~~~~
+
+A lane sends one ``lane_symbol_t`` for every data symbol (not preamble or
+pilot symbols), with ``last`` on the final one of a burst, and a token with
+``slot_end`` when it reaches a slot-end marker. The output stalls a lane with
+``ready``; the lane then holds its whole pipeline.
+
+Output and release
+~~~~~~~~~~~~~~~~~~
+
+The output demaps and packs each lane's symbols into words, and sends words
+from the lanes in turn, at most one every second cycle. When every lane has
+passed a slot's end and its words have left, the output sends the four status
+words and pulses ``slot_release``. That frees the slot's eight banks for the
+writer and its pilot macro for the front end.
+
+Signal processing
+-----------------
+
+.. include:: plan/frontend.rst
+
+.. include:: plan/lane.rst
+
+.. include:: plan/output.rst
+
+Throughput
+----------
+
+Every burst must leave within 200 us of the strobe that ends its slot, which
+is 23,040 core cycles. The heaviest slot has 16 units on 16QAM: 7,680 symbols
+through the lanes and 6,720 words through the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - front end, last bank of the slot (64 pilots)
+     - about 1,100
+   * - lanes, 7,680 symbols at 4 cycles on 2 lanes
+     - 15,360
+   * - lane pipeline and bank latency, 16 bursts
+     - about 500
+   * - soft-bit port, 6,720 words at 2 cycles (in parallel with the lanes)
+     - 13,440
+   * - total on the critical path
+     - about 17,000 (74% of the limit)
+
+A third lane would take the lanes to 10,240 cycles, and the port would then be
+the limit, so two lanes are enough. The bench measures the drain on the
+workload run (``FIGURE drain_cycles``).
+
+The input, writer and front end keep up with a sample every ``sample_clk``
+cycle (six core cycles), 31 times the air rate, so a bench can send a whole
+slot in about 100,000 core cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.680 ns
+     - func, mbist
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 40.0 ns
+     - shift, capture
+   * - ``sample_clk``
+     - pad ``sample_clk``
+     - 52.08 ns
+     - func, mbist
+   * - ``jtag_tck``
+     - pad ``jtag_tck``
+     - 50.0 ns
+     - all
+   * - ``soft_clk``
+     - generated on port ``soft_clk``, ``core_clk`` / 2
+     - 17.36 ns
+     - func, mbist
+
+``sample_clk`` and ``jtag_tck`` are asynchronous to ``core_clk``. The sample
+domain reaches the core only through the FIFO, whose Gray pointers cross in
+two-stage synchronizers. The TAP reaches the core only through the MBIST start
+toggle and the quasi-static status bits, each in a synchronizer. The soft-bit
+registers run on ``core_clk`` with a divide-by-two enable, and a toggle
+register drives ``soft_clk``, so there is no internal divided clock.
+
+In test mode a clock mux at the root of the sample tree selects ``core_clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain through a reset synchronizer. The sample
+domain's synchronizer takes the core domain's synchronized reset as its input,
+so the sample port accepts nothing until the core has left reset, even when
+``core_clk`` starts late. ``jtag_trst_n`` resets the TAP alone. In test mode
+both synchronizers are bypassed, so that the tester controls the reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Clocks
+   * - func
+     - ``test_mode`` = 0, BIST enable = 0
+     - all, at full rate
+   * - shift
+     - ``test_mode`` = 1, scan enable (``sample_valid``) = 1
+     - ``core_clk`` at 25 MHz, ``jtag_tck``
+   * - capture
+     - ``test_mode`` = 1, scan enable = 0
+     - ``core_clk`` at 25 MHz, ``jtag_tck``
+   * - mbist
+     - ``test_mode`` = 0, BIST enable = 1
+     - all, at full rate
+
+Test
+----
+
+Scan uses mux-D scan flip-flops and clock gates with a test enable
+(``sg13g2_slgcp_1``). The 16 chains are stitched in placement order after
+placement, with a lockup latch (``sg13g2_dllrq_1``) clocked by the launching
+tree wherever a chain passes between the sample tree and the core tree. The
+TAP is left out of the chains, because it runs on ``jtag_tck`` in every mode
+and must stay usable to start BIST while scan patterns are loaded.
+
+Memory BIST runs March C- on all twelve macros at once through their BIST
+ports. Every macro has 512 words, so one address sequencer serves all of them:
+10 operations an address, 5,120 cycles and a few more to enter and leave BIST
+mode, against the limit of 12,000. ``A_BIST_EN`` changes only with an idle
+cycle on each side, as the SRAM datasheet requires. The BIST enable is a
+core-domain register cleared by ``rst_n``. A synchronized Update-DR with the
+start bit sets it, and the end of the run or a TAP reset clears it, so a TAP
+that powers up in an unknown state can never take the banks from the datapath.

@@ -1,0 +1,17 @@
+// Clock mux
+
+module clock_mux (
+    input  wire clk0,
+    input  wire clk1,
+    input  wire select,
+    output wire clk
+);
+
+    sg13g2_mux2_2 u_cell (
+        .A0 (clk0),
+        .A1 (clk1),
+        .S  (select),
+        .X  (clk)
+    );
+
+endmodule

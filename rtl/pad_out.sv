@@ -1,0 +1,13 @@
+// Output pad
+
+module pad_out (
+    inout  wire pad,
+    input  wire core
+);
+
+    sg13g2_IOPadOut16mA u_pad (
+        .pad (pad),
+        .c2p (core)
+    );
+
+endmodule

@@ -1,0 +1,39 @@
+// Burst bank SRAM
+
+module sram_bank (
+    input  wire          clk,
+    input  wire          enable,
+    input  wire          write,
+    input  wire [8:0]   addr,
+    input  wire [63:0]  write_data,
+    input  wire [63:0]  write_mask,
+    output wire [63:0]  read_data,
+    input  wire          bist_mode,
+    input  wire          bist_enable,
+    input  wire          bist_write,
+    input  wire [8:0]   bist_addr,
+    input  wire [63:0]  bist_data
+);
+
+    // Tie the delay trim high as the datasheet recommends
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (write_data),
+        .A_BM        (write_mask),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_mode),
+        .A_BIST_MEN  (bist_enable),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (~bist_write),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_data),
+        .A_BIST_BM   ({64{1'b1}})
+    );
+
+endmodule
