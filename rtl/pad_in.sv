@@ -1,7 +1,7 @@
 // Input pad
 
 module pad_in (
-    inout  wire pad,
+    input  wire pad,
     output wire core
 );
 

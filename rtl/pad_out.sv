@@ -1,7 +1,7 @@
 // Output pad
 
 module pad_out (
-    inout  wire pad,
+    output wire pad,
     input  wire core
 );
 

@@ -1,18 +1,18 @@
 // Burst bank SRAM
 
 module sram_bank (
-    input  wire          clk,
-    input  wire          enable,
-    input  wire          write,
-    input  wire [8:0]   addr,
-    input  wire [63:0]  write_data,
-    input  wire [63:0]  write_mask,
-    output wire [63:0]  read_data,
-    input  wire          bist_mode,
-    input  wire          bist_enable,
-    input  wire          bist_write,
-    input  wire [8:0]   bist_addr,
-    input  wire [63:0]  bist_data
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [8:0]  addr,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask,
+    output wire [63:0] read_data,
+    input  wire        bist_mode,
+    input  wire        bist_enable,
+    input  wire        bist_write,
+    input  wire [8:0]  bist_addr,
+    input  wire [63:0] bist_data
 );
 
     // Tie the delay trim high as the datasheet recommends

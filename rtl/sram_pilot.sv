@@ -1,18 +1,18 @@
 // Pilot SRAM
 
 module sram_pilot (
-    input  wire          clk,
-    input  wire          enable,
-    input  wire          write,
-    input  wire [8:0]   addr,
-    input  wire [31:0]  write_data,
-    input  wire [31:0]  write_mask,
-    output wire [31:0]  read_data,
-    input  wire          bist_mode,
-    input  wire          bist_enable,
-    input  wire          bist_write,
-    input  wire [8:0]   bist_addr,
-    input  wire [31:0]  bist_data
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [8:0]  addr,
+    input  wire [31:0] write_data,
+    input  wire [31:0] write_mask,
+    output wire [31:0] read_data,
+    input  wire        bist_mode,
+    input  wire        bist_enable,
+    input  wire        bist_write,
+    input  wire [8:0]  bist_addr,
+    input  wire [31:0] bist_data
 );
 
     // Tie the delay trim high as the datasheet recommends

@@ -1,0 +1,21 @@
+// Integrated clock gate, testbench model
+
+module sg13g2_slgcp_1 (
+    input  wire CLK,
+    input  wire GATE,
+    input  wire SCE,
+    output wire GCLK
+);
+
+    logic enable_latched;
+
+    // Latch the enable while the clock is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
