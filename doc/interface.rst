@@ -264,7 +264,15 @@ and counted, and the slot goes on as if it had not come.
 
 A taken strobe promotes the pending configuration (below) to the active set of
 the slot that it starts. Samples after the 1,024th of a tag in one slot are
-dropped and counted.
+dropped and counted. ``MIN_SLOT`` counts from the value in force when the slot
+started, so a write to it applies from the next slot on.
+
+The chip keeps the settings of two slots waiting for the front end and one
+more in a holding stage. A strobe that meets ``MIN_SLOT`` is always taken, but
+when all three places are full its slot reuses the settings of the slot in the
+holding stage. Status records are kept for four ended slots that have not left
+the chip. Neither limit can be reached with ``MIN_SLOT`` at or above a quarter
+of a slot (4,096 words), because a slot drains in under 23,040 core cycles.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,10 +404,12 @@ saturate at -8 and +7. The first LLR of a word is in bits 15:12.
      - 420
 
 Bits are packed as a continuous stream, first bit of the first data symbol in
-bits 15:12 of the first word. A burst always fills its last word exactly. The
-words of one burst leave in order, and words of two bursts (two lanes) may
-interleave, so you must sort them by ``soft_tag``. A burst is sent only if its
-preamble was found (detector metric at least ``SYNC_MIN``).
+bits 15:12 of the first word. Where the LLR count of a burst is not a
+multiple of four (8PSK at 50 and 100 kHz, 2,610 and 5,310 LLRs), the last word
+is completed with zero LLRs. The words of one burst leave in order, and words
+of two bursts (two lanes) may interleave, so you must sort them by
+``soft_tag``. A burst is sent only if its preamble was found (detector metric
+at least ``SYNC_MIN``).
 
 Status packet
 ~~~~~~~~~~~~~
@@ -485,7 +495,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. It runs on
      - 1-bit bypass
 
 The private register captures ``{fail[11:0], 1'b0, running, done, 1'b0}``
-and shifts least significant bit first. ``fail[b]`` is bank b for b = 0 to 9,
+and shifts least significant bit first. ``fail`` reads as zero until ``done``
+is set. ``fail[b]`` is bank b for b = 0 to 9,
 and pilot macro b - 10 for b = 10 and 11. On Update-DR the register looks at
 bit 0 of what was shifted in: 1 starts a run if none is running, 0 changes
 nothing. A status read therefore shifts in zeros and has no side effect. A

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work against the customer's requirement
+alone, by working concrete cases through it. A second reading of the plan
+added cases S1 to S5. Each row gives the failing case, its severity, the fix
+that the design now has, and the test or run that covers it. The status of
+each test is kept in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The east side of a 2,350 um core has about 26 pad slots of 80 um, six
+       of them facing the keep-out, and the soft-bit port needs 23 signal pads
+       besides supply pads.
+     - high
+     - Soft-bit pads may face the keep-out, with their nets in the gap between
+       the pad row and the core, entering the core below the keep-out. The
+       pad script counts the slots of each side and stops on overflow.
+     - floorplan run (picture and pad report); floorplan check of pad sides
+       and keep-out in CI
+   * - DR2
+     - The lanes draining slot n-1 read slot n's channel plan and demodulate
+       four 8PSK bursts as one 16QAM burst.
+     - high
+     - A pending register set promoted at each taken strobe, a settings
+       record per slot, and a burst descriptor that carries width and
+       modulation to the lane and the demapper.
+     - bench run ``plans``, word for word against the model
+   * - DR3
+     - A TAP that powers up in an unknown state with ``jtag_trst_n`` high
+       holds the BIST enable, and every functional SRAM access is lost.
+     - high
+     - The BIST enable is a core register cleared by ``rst_n``, set only by a
+       synchronized start request and cleared at the end of the run or by a
+       TAP reset.
+     - bench run ``notap``; gate-level runs from random and all-ones starts;
+       four-state reset simulation (not run yet)
+   * - DR4
+     - A 25 ns TDO budget against the rising edge of TCK leaves nothing for the
+       flip-flop and pad, because TDO changes on the falling edge 25 ns
+       before it.
+     - high
+     - TDO, TMS and TDI are constrained against the falling edge of
+       ``jtag_tck``, as JTAG timing is given in datasheets.
+     - sign-off timing of the JTAG ports in every mode; bench run ``mbist``
+   * - DR5
+     - An early strobe, or a source that outruns the drain, writes slot n+2
+       into banks of slot n that the lanes have not read.
+     - high
+     - A bank or pilot macro returns to the writer only after its slot has
+       left the chip. Samples for a bank that is not free are dropped and
+       counted, early strobes are ignored and counted, and the status words
+       report both.
+     - bench runs ``early_strobe`` and ``outrun``
+   * - DR6
+     - In test mode the sample tree hangs below the core tree, and a chain
+       hop from a core flip-flop to a sample flip-flop fails hold.
+     - medium
+     - A lockup latch clocked by the launching tree at every crossing in
+       either direction, the test clock mux fed from the root of the core
+       tree, and hold repair with the shift and capture constraints.
+     - sign-off hold in shift and capture at the fast corner; scan shift
+       simulation (chains not stitched yet)
+   * - DR7
+     - ``rst_n`` rises while ``core_clk`` is stopped, and the sample port
+       takes words while the core behind it is still in reset.
+     - medium
+     - The sample domain's reset synchronizer takes the core domain's
+       synchronized reset as its input.
+     - bench run ``resets``
+   * - DR8
+     - Collars with their own write registers need seven rows in a 70 um
+       channel, leaving 15 um halos, and global route fails between stacked
+       SRAMs.
+     - medium
+     - Write data and address registers are shared per stack, so a collar is
+       its read registers, BIST compare and a few controls; the channel width
+       and halos are derived in the floorplan script.
+     - global route of the placed floorplan with no overflow (not run yet)
+   * - DR9
+     - One leaf buffer for the 22 soft-bit registers and the ``soft_clk``
+       toggle register has a fanout of 23 against the kit's limit of 8.
+     - medium
+     - The registers are clustered at the middle of the east pads and fed by
+       a sub-tree of one driver and three leaves.
+     - sign-off electrical and timing checks of the soft-bit port (not run
+       yet)
+   * - S1
+     - The strobe that ends slot n comes six core cycles after its last
+       sample, while the estimator still has slot n's last pilots to do, and
+       promotes slot n+1's channel plan.
+     - high
+     - The front end takes a settings record per slot from a queue when it
+       starts the slot and keeps it until the slot is done; nothing after the
+       front end reads the registers.
+     - bench run ``plans`` (strobe right after the last sample, plan changed
+       at the boundary)
+   * - S2
+     - The tag of each sample of a 50 or 100 kHz channel is not defined, so
+       a source and the chip can order them differently.
+     - high
+     - Sample k of a channel on first tag f and width w carries tag
+       f + (k mod w); the front end and the lanes reassemble in that order.
+     - bench run ``wide``
+   * - S3
+     - Nothing on either port separates packets from samples or soft bits.
+     - high
+     - ``{sample_slot, sample_valid}`` gives idle, sample, strobe and
+       configuration word; ``{soft_valid, soft_last}`` gives idle, soft bits,
+       last soft bits and status word; a configuration packet is one word.
+     - every bench run
+   * - S4
+     - Every read of the BIST result passes Update-DR and starts BIST again.
+     - medium
+     - The private register has a start bit; only an Update-DR with the bit
+       set and no run active starts BIST, and status reads shift in zeros.
+     - bench run ``mbist`` (polls during the run)
+   * - S5
+     - Power taken over the whole workload run includes the slot-end load for
+       only a fifth of the time, so the static drop is judged at about a fifth
+       of the lane and port power.
+     - high
+     - The workload run marks the drain of the slot with two figures, and the
+       power window of sign-off runs from one to the other; the MBIST run
+       likewise marks the March run.
+     - sign-off power and IR drop with the drain window, and a second run with
+       the MBIST window (not run yet)
