@@ -278,13 +278,22 @@ The unit testbench in ``tests/frontend`` runs the RTL against vectors that
 the model writes to ``tests/cases/frontend``. Five slots change the plan every
 time and cover all four sector codes, all three widths, units that are off,
 units with noise only, carrier offsets up to 6% of the symbol rate (so that
-bins 1 and 3 are used) and a raised threshold of 0x0034. The bank model grants
-60% of the requests at random and answers exactly ``READ_LATENCY`` cycles
-after the grant, with random data on the bus at all other times. The writer
-model fills the banks of a slot one by one, at the line rate for even slots
-and faster for odd ones, and pushes the next slot's settings while the front
-end still works on the current slot. ``slot_release`` pulses a random time
-after each marker, and ``burst_ready`` is low a quarter of the time.
+bins 1 and 3 are used) and a raised threshold of 0x0034. A sixth slot runs
+with ``SYNC_MIN`` at 0, so every unit is found and its offset and bin reach the
+descriptor. Its units carry quiet noise (a standard deviation of 2.5 LSB, so
+that many parts are zero), samples that are all zero, weak bursts at offsets 0
+and 63, and a preamble whose odd segments are turned by a quarter turn, which
+makes bins 0 and 2 tie at 64. Several of the noise units have their best
+metric at two offsets, so both tie rules and the sign of zero parts decide
+what the testbench sees.
+
+The bank model grants 60% of the requests at random and answers exactly
+``READ_LATENCY`` cycles after the grant, with random data on the bus at all
+other times. The writer model fills the banks of a slot one by one, at the
+line rate for even slots and faster for odd ones, and pushes the next slot's
+settings while the front end still works on the current slot.
+``slot_release`` pulses a random time after each marker, and ``burst_ready``
+is low a quarter of the time.
 
 .. list-table:: Testbench checks
    :header-rows: 1
@@ -313,12 +322,14 @@ Run the testbench, optionally followed by synthesis and the timing check:
    tests/frontend/run.sh
    tests/frontend/run.sh synth
 
-``tests/frontend/mutations.sh`` runs the testbench against seven broken copies
-of the RTL (magnitude rounding, phase centre of bin 1, missed mask, an early
-read, the macro parity, the pilot address and a stuck drain) and passes only
-if each of them is caught by the check that it targets. The testbench uses
-its own behavioural model of ``sg13g2_slgcp_1``, because Icarus Verilog
-rejects the specify blocks of the kit's cell models.
+``tests/frontend/mutations.sh`` runs the testbench against eleven broken
+copies of the RTL (magnitude rounding, phase centre of bin 1, missed mask, an
+early read, the macro parity, the pilot address, zero parts taken as negative,
+the last of equal offsets kept, the last of equal bins kept, a strict threshold
+comparison and a stuck drain) and passes only if each of them is caught by the
+check that it targets. The testbench uses its own behavioural model of
+``sg13g2_slgcp_1``, because Icarus Verilog rejects the specify blocks of the
+kit's cell models.
 
 .. list-table:: Results
    :header-rows: 1
@@ -327,9 +338,9 @@ rejects the specify blocks of the kit's cell models.
    * - Item
      - Value
    * - testbench
-     - PASS, 5 slots, 42 bursts and 5 markers, 1,776 pilot entries
+     - PASS, 6 slots, 52 bursts and 6 markers, 2,236 pilot entries
    * - mutations
-     - 7 of 7 caught
+     - 11 of 11 caught
    * - cells after synthesis
      - 7,665, of which 1,749 flip-flops and 20 clock gates
    * - worst register-to-register slack at 7.4 ns, slow corner

@@ -5,8 +5,8 @@
 module front_end_tb;
     import lipari_pkg::*;
 
-    parameter int SLOTS = 5;
-    parameter int ITEMS = 47;
+    parameter int SLOTS = 6;
+    parameter int ITEMS = 58;
     parameter int TIMEOUT = 800000;
 
     // One sample every six cycles fills a bank in 128 x 16 x 6 cycles

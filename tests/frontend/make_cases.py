@@ -20,6 +20,13 @@ SLOTS = [
     (4, 0x00FF, 0x0030, 0.03, (0, 63), [3], [14]),
 ]
 
+# Quiet slot with SYNC_MIN at zero. Every unit is found, so the sign of zero
+# parts and both tie rules reach the descriptors of noise-only units.
+QUIET_SLOT = (5, 0x00E4, 0x0000)
+QUIET_AMPLITUDE = 3.5
+TIE_OFFSET = 17
+TIE_AMPLITUDE = 20
+
 
 def make_slot(rng, plan, frequency_limit, offsets, off_tags, noise_tags):
     modulation = 0
@@ -37,15 +44,43 @@ def make_slot(rng, plan, frequency_limit, offsets, off_tags, noise_tags):
     return modulation, streams
 
 
+def make_quiet_slot(rng, plan):
+    modulation = 0
+    streams = {}
+    for first_tag, width in model.plan_units(plan):
+        modulation |= rng.randrange(3) << (2 * first_tag)
+        streams[first_tag] = model.noise_stream(width, QUIET_AMPLITUDE, rng)
+
+    # Replace three units by all-zero samples and by weak bursts at both search edges
+    units = model.plan_units(plan)
+    zero_tag, zero_width = units[1]
+    streams[zero_tag] = [(0, 0)] * (1024 * zero_width)
+    for (first_tag, width), offset in zip((units[2], units[-1]), (0, 63)):
+        streams[first_tag] = model.transmit(
+            width, offset, 2 * QUIET_AMPLITUDE, rng.uniform(-0.01, 0.01),
+            rng.uniform(-math.pi, math.pi), 20, rng)
+
+    # Turn the odd segments of a clean preamble by a quarter turn, so that bins 0 and 2 tie at 64
+    tie_tag, _ = units[4]
+    for m, (point_i, point_q) in enumerate(model.PREAMBLE):
+        if (m // model.SEGMENT_SYMBOLS) % 2:
+            point_i, point_q = -point_q, point_i
+        streams[tie_tag][TIE_OFFSET + 2 * m] = (TIE_AMPLITUDE * point_i, TIE_AMPLITUDE * point_q)
+    return modulation, streams
+
+
 def main():
     out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         os.path.dirname(__file__), "..", "cases", "frontend")
     os.makedirs(out, exist_ok=True)
     rng = random.Random(2026)
     configs, banks, items, pilots = [], [], [], []
-    for number, plan, sync_min, limit, offsets, off_tags, noise_tags in SLOTS:
+    slots = [(number, plan, sync_min, make_slot(rng, plan, *shape))
+             for number, plan, sync_min, *shape in SLOTS]
+    number, plan, sync_min = QUIET_SLOT
+    slots.append((number, plan, sync_min, make_quiet_slot(rng, plan)))
+    for number, plan, sync_min, (modulation, streams) in slots:
         base_bank = (8 * number) % 10
-        modulation, streams = make_slot(rng, plan, limit, offsets, off_tags, noise_tags)
         print(f"slot {number}: plan 0x{plan:04x} modulation 0x{modulation:08x} "
               f"sync_min 0x{sync_min:04x}")
         config = (number << 68) | (base_bank << 64) | (plan << 48) | (modulation << 16) | sync_min
@@ -64,7 +99,7 @@ def main():
         with open(os.path.join(out, f"slots_{name}.hex"), "w") as handle:
             handle.write(HEADER)
             handle.write("\n".join(lines) + "\n")
-    print(f"wrote {len(SLOTS)} slots, {len(items)} output items to {out}")
+    print(f"wrote {len(slots)} slots, {len(items)} output items to {out}")
 
 
 if __name__ == "__main__":

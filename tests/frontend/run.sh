@@ -12,10 +12,11 @@ cd "$root"
 echo "== vectors from the model"
 python3 tests/frontend/make_cases.py "$cases"
 items=$(grep -vc '^//' "$cases/slots_bursts.hex")
+slots=$(grep -vc '^//' "$cases/slots_config.hex")
 
 echo "== compile"
 iverilog -g2012 -o "$out/sim/front_end_tb.vvp" -s front_end_tb \
-    -Pfront_end_tb.ITEMS="$items" \
+    -Pfront_end_tb.ITEMS="$items" -Pfront_end_tb.SLOTS="$slots" \
     "$rtl/lipari_pkg.sv" "$rtl/clock_gate.sv" "$rtl/cordic.sv" "$rtl/detector.sv" \
     "$rtl/estimator.sv" "$rtl/front_end.sv" \
     tests/frontend/sg13g2_slgcp_1.v tests/frontend/front_end_tb.sv 2>&1 | grep -v "sorry: constant selects" || true
