@@ -184,8 +184,9 @@ Resets
      - What it leaves alone
    * - ``rst_n`` low
      - the core domain at once, and the sample domain at once; both leave
-       reset on their own clocks, the sample domain only after the core domain
-     - the TAP and its instruction register
+       reset on their own clocks, the sample domain only after the core domain;
+       the TAP's pending MBIST start request
+     - the TAP controller, its instruction register and the private register
    * - ``jtag_trst_n`` low
      - the TAP controller (Test-Logic-Reset), the instruction register (IDCODE)
        and the private MBIST register; a running MBIST stops and the MBIST

@@ -3,6 +3,7 @@
 module tap_registers (
     input  logic        jtag_tck,
     input  logic        jtag_trst_n,
+    input  logic        start_reset_n,
     input  logic        jtag_tdi,
     input  logic        capture_dr,
     input  logic        shift_dr,
@@ -53,10 +54,11 @@ module tap_registers (
     end
 
     // Toggle the start request on the falling edge in Update-DR. The core
-    // ignores a request during a run. Only jtag_trst_n clears the toggle,
-    // together with its synchronizer in the core.
-    always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
-        if (!jtag_trst_n) begin
+    // ignores a request during a run. Either reset clears the toggle together
+    // with its synchronizer in the core, so a TAP that never saw jtag_trst_n
+    // still leaves the core with a known, equal pair after rst_n.
+    always_ff @(negedge jtag_tck or negedge start_reset_n) begin
+        if (!start_reset_n) begin
             start_toggle <= 1'b0;
         end else if (update_dr && select_mbist && data_shift[0]) begin
             start_toggle <= !start_toggle;

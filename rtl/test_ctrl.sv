@@ -54,6 +54,7 @@ module test_ctrl (
     tap_registers u_tap_registers (
         .jtag_tck           (jtag_tck),
         .jtag_trst_n        (jtag_trst_n),
+        .start_reset_n      (start_reset_n),
         .jtag_tdi           (jtag_tdi),
         .capture_dr         (capture_dr),
         .shift_dr           (shift_dr),
