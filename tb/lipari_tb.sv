@@ -269,6 +269,8 @@ module lipari_tb;
             $display("[%t] slot 0 ended by the strobe of word %0d at %t, last soft-bit word at %t",
                      $realtime, driver.strobe_index[1], driver.strobe_time[1], scoreboard.last_word_time[0]);
             $display("FIGURE drain_cycles %0d", drain_cycles);
+            $display("FIGURE drain_start_ns %0d", int'(driver.strobe_time[1] / 1ns));
+            $display("FIGURE drain_end_ns %0d", int'(scoreboard.last_word_time[0] / 1ns));
             if (drain_cycles > DRAIN_LIMIT)
                 fail($sformatf("slot 0 drained in %0d core cycles, limit %0d", drain_cycles, DRAIN_LIMIT));
         end
@@ -360,6 +362,8 @@ module lipari_tb;
         end
         tap.idle(1);
         $display("FIGURE mbist_cycles %0d", elapsed);
+        $display("FIGURE mbist_start_ns %0d", int'(start / 1ns));
+        $display("FIGURE mbist_end_ns %0d", int'(tap.capture_time / 1ns));
         if (!done)
             fail($sformatf("MBIST not done %0d cycles after the start", elapsed));
         else if (elapsed >= MBIST_LIMIT)
