@@ -17,6 +17,8 @@
     "rtl/input_capture.sv",
     "rtl/input_unit.sv",
     "rtl/lane.sv",
+    "rtl/lane_complex_multiplier.sv",
+    "rtl/lane_dot_product.sv",
     "rtl/lane_fetch.sv",
     "rtl/lane_fir.sv",
     "rtl/lane_loop.sv",
