@@ -1,0 +1,111 @@
+// Pilot macro collar
+
+module pilot_collar (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_enable,
+
+    // Functional access
+    input  wire         select,
+    input  wire         write,
+    input  wire  [8:0]  addr,
+    input  wire  [31:0] write_data,
+    output logic [31:0] read_data,
+    output logic        read_valid,
+
+    // Memory BIST
+    input  wire         bist_mode,
+    input  wire         bist_block,
+    input  wire         bist_enable,
+    input  wire         bist_write,
+    input  wire  [8:0]  bist_addr,
+    input  wire         bist_data,
+    input  wire         bist_check,
+    input  wire         bist_expect,
+    input  wire         bist_clear,
+    output logic        fail
+);
+
+    logic        enable;
+    logic        read_pending;
+    logic        check_delayed;
+    logic        expect_delayed;
+    logic        check_aligned;
+    logic        expect_aligned;
+    logic        capture;
+    logic        read_clk;
+    logic        mismatch;
+    logic [31:0] sram_data;
+
+    // Register the macro enable, blocked while BIST owns the macro
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable <= 1'b0;
+            read_pending <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            enable <= select & ~bist_block;
+            read_pending <= enable & ~write;
+            read_valid <= read_pending;
+        end
+    end
+
+    sram_pilot u_sram (
+        .clk         (clk),
+        .enable      (enable),
+        .write       (write),
+        .addr        (addr),
+        .write_data  (write_data),
+        .write_mask  ({32{1'b1}}),
+        .read_data   (sram_data),
+        .bist_mode   (bist_mode),
+        .bist_enable (bist_enable),
+        .bist_write  (bist_write),
+        .bist_addr   (bist_addr),
+        .bist_data   ({32{bist_data}})
+    );
+
+    // Clock the read register only in cycles that bring data
+    assign capture = read_pending | check_delayed;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_enable),
+        .gated_clk   (read_clk)
+    );
+
+    // Capture DOUT with no logic in front, because the macro's clock-to-output leaves no room
+    always_ff @(posedge read_clk) begin
+        read_data <= sram_data;
+    end
+
+    // Delay the BIST compare strobe to the read register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_delayed <= 1'b0;
+            expect_delayed <= 1'b0;
+            check_aligned <= 1'b0;
+            expect_aligned <= 1'b0;
+        end else begin
+            check_delayed <= bist_check;
+            expect_delayed <= bist_expect;
+            check_aligned <= check_delayed;
+            expect_aligned <= expect_delayed;
+        end
+    end
+
+    // Keep a sticky fail bit
+    assign mismatch = |(read_data ^ {32{expect_aligned}});
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fail <= 1'b0;
+        end else if (bist_clear) begin
+            fail <= 1'b0;
+        end else if (check_aligned && mismatch) begin
+            fail <= 1'b1;
+        end
+    end
+
+endmodule
