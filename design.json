@@ -100,6 +100,8 @@
       "+test=mixed",
       "+test=early_strobe",
       "+test=outrun",
+      "+test=wrap",
+      "+test=lead",
       "+test=resets",
       "+test=notap"
     ]

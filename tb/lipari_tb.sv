@@ -523,7 +523,7 @@ module lipari_tb;
             "mbist": run_mbist("mixed");
             "resets": run_resets("reset_mid");
             "notap": run_notap("wide");
-            "plans", "wide", "mixed", "early_strobe", "outrun": run_case(test);
+            "plans", "wide", "mixed", "early_strobe", "outrun", "wrap", "lead": run_case(test);
             default: fail($sformatf("unknown test '%s'", test));
         endcase
         finish_run();

@@ -3,10 +3,10 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/bench/run
+out=${BENCH_OUT:-build/bench/run}
 models=${BENCH_MODELS:-build/bench/models}
 period_ns=8.68
-tests=${*:-workload mbist plans wide mixed early_strobe outrun resets notap}
+tests=${*:-workload mbist plans wide mixed early_strobe outrun wrap lead resets notap}
 
 # Collect the design files, package first
 if [ -n "${BENCH_RTL:-}" ]; then
