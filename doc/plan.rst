@@ -281,6 +281,115 @@ Modes
      - ``test_mode`` = 0, BIST enable = 1
      - all, at full rate
 
+Pads and floorplan
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Slots
+   * - west
+     - sample port (22) and ``sample_clk``
+     - VDD, VSS, IOVDD, IOVSS
+     - 28
+   * - east
+     - soft-bit port (23)
+     - VDD, VSS, IOVDD, IOVSS
+     - 28
+   * - south
+     - ``core_clk``, ``rst_n``, ``test_mode`` and JTAG (5)
+     - the rest spread over the row
+     - 33
+   * - north
+     - none
+     - supply pads, next to the keep-out corner
+     - 33
+
+The pad script counts the 80 um slots of each side and stops if a side has
+more pads than slots. The east side needs all of its slots, so soft-bit pads
+also face the keep-out. Their nets run in the gap between the pad row and the
+core and enter the core below the keep-out.
+
+The core is sized from the synthesized cell area with scan flip-flops, plus an
+allowance for repair buffers, and the macro area, at 53% utilization and an
+aspect ratio of 1.19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, scan included (first synthesis)
+     - 1.069 mm2
+   * - ten 512x64 banks and two 512x32 pilot macros
+     - 1.660 mm2
+   * - core
+     - 2,502 x 2,102 um, 5.26 mm2
+   * - keep-out, a fifth of the core width
+     - 500 um square in the northeast corner
+
+The keep-out has a placement blockage and a routing blockage on Metal1 to
+TopMetal1, so only the TopMetal1 and TopMetal2 straps of the grid cross it.
+
+The macros sit in two stacks around a central logic band. The north stack has
+rows N1 (pins down, toward the band), N2 (pins up) and N3 (pins down), with
+banks 0 to 5. N2 and N3 share a register channel between them. The south stack
+has rows S1 and S2 with banks 6 to 9 and the two pilot macros, all with pins
+up, so S1 faces the band and S2 faces the channel above it. The channel width
+is derived in the floorplan script from the wires that run along it, the
+collar cells and a halo of 40 um on each side (128.5 um). The input logic is
+placed to the west, the lanes and pilot macros toward the east, and the
+output registers next to the east pads.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% late derate and
+0.26 ns setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read
+     - 8.68 ns less 6.48 x 1.05 ns clock-to-output, 0.26 ns and the read
+       register's setup leaves about 1.4 ns for the DOUT wire; the SRAM clock
+       taken 0.8 ns early adds the same again
+   * - SRAM write
+     - the SRAM's setup is negative, so the write registers are placed for
+       hold: the input hold of 1.05 ns (slow) and 0.41 ns (fast) is mostly
+       covered by the early SRAM clock
+   * - lane phase loop
+     - derotation, slicing, phase error, loop filter and phasor lookup in four
+       registered cycles; no multicycle path
+   * - soft-bit port
+     - launch to capture is one core period, 8.68 ns; less 7.0 ns and
+       0.26 ns, 1.42 ns remain for the skew between the data pads and the
+       ``soft_clk`` pad, including the skew of the soft-bit sub-tree
+   * - TMS and TDI
+     - valid 20 ns after TCK falls, so 5 ns remain to the rising edge for the
+       input pad and the setup time
+   * - TDO
+     - launched on the falling edge and due 25 ns later, which leaves about
+       20 ns after the 16 mA pad into 10 pF
+
+Power grid
+----------
+
+Core pads feed a core ring on TopMetal1 and TopMetal2. TopMetal1 straps run
+vertically and TopMetal2 straps horizontally. Metal5 straps cross the SRAMs'
+Metal4 supply pins and are joined to TopMetal1, and the Metal1 rails are
+joined to TopMetal1 between the macros. The static drop limit is 2% at 1.25
+times the heavier of the slot-end peak and memory BIST. Static drop is linear
+in current, so this is 1.6% (19.2 mV of 1.2 V) at the simulated power of each
+case. The slot-end peak is taken from the workload run between the strobe that
+ends slot 0 and its last soft-bit word, when both lanes run 16QAM and both
+ports are busy. The BIST case is taken over the March run.
+
 Test
 ----
 
