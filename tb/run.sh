@@ -4,7 +4,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench/run}
-models=${BENCH_MODELS:-build/bench/models}
+models=${BENCH_MODELS:-build/bench/cell_models}
 period_ns=8.68
 tests=${*:-workload mbist plans wide mixed early_strobe outrun wrap lead resets notap}
 
@@ -20,8 +20,7 @@ fi
 
 # Kit models: own cell models and the SRAM behaviour from the PDK
 if [ ! -d "$models" ]; then
-    echo "missing cell models in $models" >&2
-    exit 1
+    bash tests/xcheck/make_models.sh "$models"
 fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=("$models"/*.v
