@@ -1,0 +1,105 @@
+# Lipari-DEMOD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_ROOT := $(CURDIR)
+NUM_CORES := 4
+export NUM_CORES
+
+# Physical flow
+# Each stage rebuilds only when the content of its inputs changes. A stage's key hashes its own
+# scripts with the key of the stage before it, and its stamp file carries that key in its name.
+
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard flow/sdc/*.sdc))
+STAMPS := $(FLOW_BUILD)/stamps
+LOGS := $(FLOW_BUILD)/logs
+ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/lipari_demod/base
+
+platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+sram_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# Don't-use cells: the platform's list without the scan clock gate sg13g2_slgcp_1, plus the pads,
+# which ABC would otherwise take for buffers. The platform appends to any list in a design's
+# config, so the list is given on the command line.
+export DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+export BUILD_DIR := $(FLOW_BUILD)
+export SYNTH_ODB := $(ORFS_RESULTS)/1_synth.odb
+export SLOW_LIBS := $(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(sram_kit)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(sram_kit)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(platform)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export FAST_LIBS := $(platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(sram_kit)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(sram_kit)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(platform)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
+
+SYNTH_KEY := $(call key,$(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS) $(RTL_FILES))
+FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/keepout.tcl $(SDC_FILES),$(SYNTH_KEY) $(SLOW_LIBS) $(FAST_LIBS))
+SCAN_KEY := $(call key,flow/scan.tcl,$(FLOORPLAN_KEY))
+PDN_KEY := $(call key,flow/pdn.tcl,$(SCAN_KEY))
+PLACE_KEY := $(call key,flow/place.tcl flow/check_mode.tcl,$(PDN_KEY))
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: synth floorplan scan pdn place flow check-floorplan signoff-early layout-picture
+
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+scan: $(STAMPS)/scan.$(SCAN_KEY)
+pdn: $(STAMPS)/pdn.$(PDN_KEY)
+place: $(STAMPS)/place.$(PLACE_KEY)
+flow: place
+
+# A stage also reruns when its database has gone
+missing = $(if $(wildcard $(1)),,FORCE)
+
+$(STAMPS)/synth.$(SYNTH_KEY): $(call missing,$(SYNTH_ODB))
+	@mkdir -p $(STAMPS) $(LOGS)
+	rm -rf $(ORFS_WORK)
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	    PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+	    VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)" synth 2>&1 | tee $(LOGS)/1_synth.log
+	TMPDIR=/tmp yosys -q -p "read_liberty -lib $(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	    read_verilog $(ORFS_RESULTS)/1_2_yosys.v; hierarchy -top lipari_demod; \
+	    tee -o $(FLOW_BUILD)/1_synth_stat.txt stat -liberty $(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" > /dev/null
+	mkdir -p $(FLOW_BUILD)/synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth/1_synth.v
+	rm -f $(STAMPS)/synth.* && touch $@
+
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY) $(call missing,$(FLOW_BUILD)/2_floorplan.odb)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	rm -f $(STAMPS)/floorplan.* && touch $@
+
+$(STAMPS)/scan.$(SCAN_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY) $(call missing,$(FLOW_BUILD)/3_scan.odb)
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
+	rm -f $(STAMPS)/scan.* && touch $@
+
+$(STAMPS)/pdn.$(PDN_KEY): $(STAMPS)/scan.$(SCAN_KEY) $(call missing,$(FLOW_BUILD)/4_pdn.odb)
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/4_pdn.log
+	rm -f $(STAMPS)/pdn.* && touch $@
+
+$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/pdn.$(PDN_KEY) $(call missing,$(FLOW_BUILD)/5_place.odb)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+	for mode in shift capture mbist; do \
+	    MODE=$$mode $(OPENROAD) flow/check_mode.tcl 2>&1 | tee $(LOGS)/5_check_$$mode.log || exit 1; \
+	done
+	rm -f $(STAMPS)/place.* && touch $@
+
+check-floorplan: place
+	FLOORPLAN_ODB=$(FLOW_BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+layout-picture: place
+	LAYOUT_ODB=$(FLOW_BUILD)/5_place.odb LAYOUT_PNG=$(FLOW_BUILD)/5_place.png $(OPENROAD) flow/layout_picture.tcl
+
+signoff-early: place
+	signoff run signoff/lipari_demod.toml --early $(FLOW_BUILD)/5_place.odb
+
+.PHONY: FORCE
+FORCE:
+include verify.mk

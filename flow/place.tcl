@@ -1,0 +1,54 @@
+# Global placement stage
+
+source flow/setup.tcl
+source flow/settings.tcl
+
+read_stage $build_dir/4_pdn.odb
+read_mode_sdc func
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+
+# Place the cells
+global_placement -density $place_density -timing_driven
+
+# Buffer long and high-fanout nets
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Legalize
+# Repair drops buffers at wire midpoints, some of them over the keep-out, so the cells are legalized into the rows.
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Check the result
+check_macros
+check_keepout
+check_supplies
+check_grid
+check_constrained func
+
+# Utilization over the core
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match PAD* [$master getType]] || [string match COVER* [$master getType]]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {![$master isBlock]} { incr cells }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts [format "Placement: %d standard cells, utilization %.1f%% of %.3f mm2" $cells [expr {100 * $cell_area / $core_area}] [expr {$core_area / 1e6}]]
+
+# Report timing at the slow corner
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/5_place_endpoints.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > $build_dir/5_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_place_drv.rpt
+
+write_db $build_dir/5_place.odb

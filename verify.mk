@@ -1,0 +1,28 @@
+# Lipari-DEMOD verification targets, included by the Makefile
+
+SIGNOFF := signoff run signoff/lipari_demod.toml
+
+.PHONY: ci vectors bench units xcheck signoff-function
+
+# Test command of CI
+ci: signoff-function xcheck check-floorplan signoff-early
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+
+vectors:
+	python3 model/vectors.py
+	python3 model/cases_extra.py
+
+bench:
+	bash tb/run.sh
+
+units:
+	bash tests/frontend/run.sh
+	bash tests/lane/run.sh
+	bash tests/input/run.sh
+	bash tests/output/run.sh
+	bash tests/test_ctrl/run.sh
+
+xcheck:
+	bash tests/xcheck/run.sh
