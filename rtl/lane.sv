@@ -42,8 +42,9 @@ module lane
     // Clock gate, off while idle and empty
     logic lane_clk;
     logic clock_enable;
+    logic taken;
 
-    assign clock_enable = (state != IDLE) || desc_valid || symbol_valid;
+    assign clock_enable = (state != IDLE) || desc_valid || taken || symbol_valid;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -67,10 +68,32 @@ module lane
     // Descriptor handshake
     logic accept;
     logic start;
+    logic slot_end_taken;
 
-    assign desc_ready = (state == IDLE) && !symbol_valid;
+    assign desc_ready = (state == IDLE) && !symbol_valid && !taken;
     assign accept = desc_valid && desc_ready;
-    assign start = accept && !desc_slot_end;
+
+    // Take the descriptor into a register and start one cycle later. This keeps the queue read
+    // mux out of the burst setup logic.
+    burst_t burst;
+    logic   burst_slot_end;
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst <= '0;
+            burst_slot_end <= 1'b0;
+            taken <= 1'b0;
+        end else begin
+            if (accept) begin
+                burst <= desc;
+                burst_slot_end <= desc_slot_end;
+            end
+            taken <= accept;
+        end
+    end
+
+    assign start = taken && !burst_slot_end;
+    assign slot_end_taken = taken && burst_slot_end;
 
     // Step shifts from the amplitude octave
     logic [2:0] octave;
@@ -80,7 +103,7 @@ module lane
     always_comb begin
         octave = 3'd0;
         for (int b = 1; b < 8; b++) begin
-            if (desc.amplitude[b]) begin
+            if (burst.amplitude[b]) begin
                 octave = 3'(b);
             end
         end
@@ -104,21 +127,19 @@ module lane
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            modulation <= '0;
-            tag <= '0;
             training_shift <= '0;
             tracking_shift <= '0;
             last_step <= '0;
         end else if (start) begin
-            modulation <= desc.modulation;
-            tag <= desc.first_tag;
             training_shift <= training_next;
             tracking_shift <= tracking_next;
-            last_step <= 12'((12'd480 << desc.width) - 12'd1);
+            last_step <= 12'((12'd480 << burst.width) - 12'd1);
         end
     end
 
-    assign pilot_count = 7'((7'd30 << desc.width) - 7'd2);
+    assign modulation = burst.modulation;
+    assign tag = burst.first_tag;
+    assign pilot_count = 7'((7'd30 << burst.width) - 7'd2);
 
     // Step, and the cycle within it as a one-hot code, which keeps the many selects by cycle shallow
     logic signed [11:0] step;
@@ -234,7 +255,7 @@ module lane
         .clk        (lane_clk),
         .rst_n      (rst_n),
         .start      (start),
-        .amplitude  (desc.amplitude),
+        .amplitude  (burst.amplitude),
         .done       (reciprocal_done),
         .centre_tap (centre_tap)
     );
@@ -245,10 +266,10 @@ module lane
         .rst_n        (rst_n),
         .scan_enable  (scan_enable),
         .start        (start),
-        .sync_offset  (desc.sync_offset),
-        .width_log    (desc.width),
-        .first_tag    (desc.first_tag),
-        .base_bank    (desc.base_bank),
+        .sync_offset  (burst.sync_offset),
+        .width_log    (burst.width),
+        .first_tag    (burst.first_tag),
+        .base_bank    (burst.base_bank),
         .advance      (advance),
         .cycle        (cycle),
         .sample_ready (sample_ready),
@@ -265,8 +286,8 @@ module lane
         .clk           (lane_clk),
         .rst_n         (rst_n),
         .start         (start),
-        .slot_parity   (desc.slot_parity),
-        .first_tag     (desc.first_tag),
+        .slot_parity   (burst.slot_parity),
+        .first_tag     (burst.first_tag),
         .pilot_count   (pilot_count),
         .consume       (advance && cycle[2] && pilot_step),
         .pilot_ready   (pilot_ready),
@@ -300,8 +321,8 @@ module lane
         .clk             (pipeline_clk),
         .rst_n           (rst_n),
         .load            (start),
-        .phase_start     (desc.phase),
-        .frequency_start (desc.frequency),
+        .phase_start     (burst.phase),
+        .frequency_start (burst.frequency),
         .cycle           (cycle),
         .active          (active),
         .preamble        (preamble),
@@ -327,7 +348,7 @@ module lane
         if (!rst_n) begin
             symbol_valid <= 1'b0;
             symbol <= '0;
-        end else if (accept && desc_slot_end) begin
+        end else if (slot_end_taken) begin
             symbol_valid <= 1'b1;
             symbol <= '0;
             symbol.slot_end <= 1'b1;

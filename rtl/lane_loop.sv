@@ -185,11 +185,8 @@ module lane_loop (
             operand_q <= '0;
             factor_i <= '0;
             factor_q <= '0;
-            raw_i <= '0;
-            raw_q <= '0;
             residual_i <= '0;
             residual_q <= '0;
-            phase_error <= '0;
             rounding <= '0;
             error_i <= '0;
             error_q <= '0;
@@ -220,10 +217,6 @@ module lane_loop (
                 error_training <= previous_training;
             end else if (cycle[1]) begin
                 phase_base <= phase + frequency;
-                if (active) begin
-                    raw_i <= derotated_i;
-                    raw_q <= derotated_q;
-                end
             end else if (cycle[2]) begin
                 if (active) begin
                     operand_i <= y_i;
@@ -236,7 +229,6 @@ module lane_loop (
                 end
             end else begin
                 if (active) begin
-                    phase_error <= next_error;
                     operand_i <= residual_i;
                     operand_q <= residual_q;
                     factor_i <= phasor_i;
@@ -244,6 +236,20 @@ module lane_loop (
                     rounding <= 23'sd0;
                 end
             end
+        end
+    end
+
+    // Multiplier results, taken at every edge. Only y in cycle 2 and the phase error in cycle 0
+    // are used, so these registers need no cycle enable in front of them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            raw_i <= '0;
+            raw_q <= '0;
+            phase_error <= '0;
+        end else begin
+            raw_i <= derotated_i;
+            raw_q <= derotated_q;
+            phase_error <= next_error;
         end
     end
 

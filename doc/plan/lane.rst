@@ -47,8 +47,10 @@ Ports
 
 ``desc_ready`` is high only while the lane is idle and its output register is
 empty, so a descriptor is taken only after the previous burst has left the
-lane. A slot-end marker is answered with one token that has ``slot_end`` set
-and all other fields zero.
+lane. The lane takes the descriptor into its own register and starts the
+burst from that register in the next cycle, so the queue's read mux ends at a
+register. A slot-end marker is answered with one token that has ``slot_end``
+set and all other fields zero, one cycle after it is taken.
 
 Symbol processing
 ^^^^^^^^^^^^^^^^^
@@ -232,7 +234,9 @@ symbol n, the FIR computes :math:`z_{n+1}` and the LMS processes symbol
 n - 1. One complex multiplier (12 by 10 bits, radix-4 Booth rows in one
 carry-save tree per output) serves the derotation, the phase error and the
 turned-back residual. Its operand, factor and rounding registers are loaded
-in the cycle before each use.
+in the cycle before each use. The registers of y and of the phase error take
+the multiplier result at every edge without a cycle enable, because y is read
+only in cycle 2 and the phase error only in cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +317,8 @@ clears, so stalls never change a symbol:
 * a pilot symbol's entry has not arrived (cycle 2).
 
 The lane has eleven clock gates, all with ``scan_enable`` as test enable. The
-lane clock stops while the lane is idle, no descriptor is offered and its
-output register is empty. The pipeline clock of the taps, the FIR and the
+lane clock stops while the lane is idle, no descriptor is offered or held and
+its output register is empty. The pipeline clock of the taps, the FIR and the
 phase loop runs only in the cycles that advance a step and at the two loads
 before a burst, so a stall holds these registers without enables. The window
 and each of the eight word slots have a gate of their own, opened when they
