@@ -19,6 +19,13 @@ global_connect
 # Legalize
 # Repair drops buffers at wire midpoints, some of them over the keep-out, so the cells are legalized into the rows.
 detailed_placement
+estimate_parasitics -placement
+
+# Repair setup on the legal placement
+# With ideal clocks the soft-bit outputs miss by about 4.3 ns that is not real, because soft_clk's toggle register and pad delay count only once clocks are propagated. Repair still upsizes a few gates on those paths.
+repair_timing -setup -setup_margin 0.1 -max_passes 200
+global_connect
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

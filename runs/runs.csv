@@ -1,4 +1,8 @@
-run,stage,std_cells,std_area_um2,core_um,core_mm2,utilization_pct,placement_overflow,wns_ns,tns_ns,record
-synth_full_core,synthesis,110007,1423364,,,,,,,synth_full_core.rst
-place_first,global placement,66552,,2475.36 x 2079.00,5.146,54.2,0.10,-16.960,-870.913,floorplan_sizing.rst
-place_sized,global placement,66713,1198421,2502.24 x 2101.68,5.259,53.05,0.10,-16.842,-849.584,placed_timing.rst
+run,stage,std_cells,std_area_um2,core_um,core_mm2,utilization_pct,placement_overflow,wns_core_clk_ns,wns_all_ns,tns_all_ns,hold_fast_ns,drc_markers,record
+synth_full_core,synthesis,110007,1423364,,,,,,,,,,synth_full_core.rst
+lanes_3,synthesis,147311,,,,,,,,,,,lane_count.rst
+place_first,global placement,66552,,2475.36 x 2079.00,5.146,54.2,0.10,-0.678,-16.960,-870.913,,not routed,floorplan_sizing.rst
+place_sized,global placement,66713,1198421,2502.24 x 2101.68,5.259,53.05,0.10,-0.678,-16.842,-849.584,-0.24,not routed,placed_timing.rst
+place_inputs_unloaded,global placement,66631,,2502.24 x 2101.68,5.259,53.0,0.10,-0.62,-4.294,-108.404,,not routed,placed_timing_closure.rst
+place_lane_register,global placement,67039,,2506.08 x 2105.46,5.276,53.0,0.10,-0.37,-4.276,-97.390,,not routed,placed_timing_closure.rst
+place_repaired,global placement,67103,,2506.08 x 2105.46,5.276,53.04,0.10,+0.02,-4.179,-87.243,-0.19,not routed,placed_timing_closure.rst
