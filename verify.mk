@@ -5,10 +5,10 @@ SIGNOFF := signoff run signoff/lipari_demod.toml
 .PHONY: ci vectors bench units xcheck signoff-function
 
 # Test command of CI
-ci: signoff-function xcheck check-floorplan signoff-early
+ci: signoff-function units xcheck check-floorplan signoff-early
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 vectors:
 	python3 model/vectors.py

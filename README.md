@@ -15,11 +15,61 @@ routing, fill, seal ring and GDS are not built yet.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from commit `74c1bba`: the bench, coverage and mutant figures
+from `make signoff-function` (the sign-off command's `--only
+lock,design,bench,coverage,mutants`), the layout figures from `make place` and
+`make check-floorplan` (run records in `runs/`).
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | +0.02 ns WNS at placement, ideal clocks | `runs/placed_timing_closure.rst` |
+| Hold at the fast corner | >= 0 | -0.19 ns at SRAM inputs, before any hold repair | same |
+| Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
+| March C- on all 12 macros | 12,000 cycles | 5,181 cycles (Update-DR to done seen) | bench `mbist` |
+| Cells | about 32,000 | 53,129 logic cells (110,097 with synthesis buffers), 67,103 placed | `runs/lane_count.rst` |
+| Utilization | 53% | 53.04% of 5.276 mm2 | `make check-floorplan` |
+| Core aspect ratio | at most 1.2 | 1.19 (2,506 x 2,105 um) | same |
+| Keep-out, a fifth of the core width, northeast | placement and Metal1-TopMetal1 blockage | 501 um square, nothing inside, only top-metal straps cross | same |
+| Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | same |
+| Signal layers | Metal1 to TopMetal1 | no signal above TopMetal1 | same |
+| Bench runs on the RTL | all pass | 11 of 11 | sign-off `bench` |
+| Line and branch coverage | 90% | 98.3% lines, 95.7% branches | sign-off `coverage` |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | sign-off `mutants` |
+| Static IR drop | 1.6% at simulated power | not run | |
+| Scan chains | 16 within 2% | flops replaced, chains not stitched | |
+| Scan wire share | under 5% | not run | |
+| Hold buffers | under 8% of cell area | not run | |
+| DRC, LVS, GDS | clean | not run | |
 
 ## Status
 
-STATUS_TEXT
+Closed: specification and interface, bit-exact reference model, full RTL at
+`LANES` = 2, the top-level bench with its eleven runs, synthesis, floorplan with
+pad ring, macro stacks and keep-out, power grid, scan flip-flop replacement,
+and global placement with `core_clk` met at the slow corner. CI runs the
+sign-off command's function checks, the unit benches, the four-state reset
+simulation, the flow through placement, the floorplan check and the early
+sign-off run.
+
+Open:
+- Chain stitching, clock trees, routing, fill, seal ring, GDS and the full
+  sign-off run in every mode. Nothing after global placement exists yet.
+- Size: 53,129 logic cells against about 32,000 planned. Each lane is about
+  18,000 cells and the scheduler's descriptor queues about 2,000 flip-flops.
+  This stands as `cell_count` in `signoff/pending`.
+- Four mutants survive with no test, because no behaviour that the
+  specification states can show them: a redundant term in the first-strobe
+  logic (`slot_control`), a collar read flag without reset whose read data no
+  reader takes, a fetch flag that is rewritten before it is read, and the
+  output queue's reservation limit, which only reorders words of two lanes.
+- The detector's hard-limited metric saturates at 64 and takes the earlier
+  of two equal offsets, so a burst can be synchronized one sample early (5 of
+  43 bursts in the bench cases). The lanes still converge, but the amplitude
+  estimate halves and one 8PSK burst of the `mixed` case has 5 bit errors in
+  the model.
+- `SYNC_MIN` resets to 48, at which about 1% of noise-only units are taken as
+  bursts; 52 would cut that to about 0.1%.
+- The soft-bit port and SRAM hold can only be judged after the clock tree.
 
 ## Documents
 
@@ -42,7 +92,7 @@ The test command, run by CI, is:
 
     make ci
 
-It runs `signoff run signoff/lipari_demod.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/lipari_demod.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan check, and
 `signoff run --early` on the placed database.
 
