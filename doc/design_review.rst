@@ -41,8 +41,9 @@ each test is kept in the README.
      - The BIST enable is a core register cleared by ``rst_n``, set only by a
        synchronized start request and cleared at the end of the run or by a
        TAP reset.
-     - bench run ``notap``; gate-level runs from random and all-ones starts;
-       four-state reset simulation (not run yet)
+     - bench run ``notap``; four-state reset simulation (run ``notap`` of the
+       Icarus check); gate-level runs from random and all-ones starts (not run
+       yet)
    * - DR4
      - A 25 ns TDO budget against the rising edge of TCK leaves nothing for the
        flip-flop and pad, because TDO changes on the falling edge 25 ns
