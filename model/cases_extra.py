@@ -31,6 +31,7 @@ def save(name, case, description, notes):
     bursts = [burst for slot in case.slots if slot.predicted for burst in slot.bursts]
     header = [
         "case %s" % name,
+        "generator model/cases_extra.py",
         "stimulus_words %d" % len(case.port.words),
         "expected_lines %d" % len(case.lines),
         "soft_words %d" % sum(len(burst["words"]) for burst in bursts),

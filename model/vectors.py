@@ -184,7 +184,7 @@ def save(name, parts, description, notes, keys=()):
     """
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
-    header = ["case %s" % name]
+    header = ["case %s" % name, "generator %s" % os.path.relpath(sys.argv[0])]
     body = []
     all_errors = 0
     all_bits = 0
@@ -229,14 +229,10 @@ def save(name, parts, description, notes, keys=()):
     return not failures
 
 
-def units_off(assignments):
-    return transmit.modulation_word(assignments)
-
-
 # Case: full slot of 16QAM on every unit, then the start of the next slot
 def workload():
     case = Case(101)
-    case.configure(modulation=units_off({unit: MOD_16QAM for unit in range(16)}))
+    case.configure(modulation=transmit.modulation_word({unit: MOD_16QAM for unit in range(16)}))
     case.strobe()
     tags = case.traffic([(tag, 1, MOD_16QAM, True) for tag in range(16)], snr_db=30.0, echo=True)
     case.send(tags)
@@ -270,13 +266,13 @@ def plans():
 
     # set up slot 0, with bits 15:8 of PLAN and an unused address written
     plan, assignments = slot_plans[0]
-    case.configure(plan=0xA500 | plan, modulation=units_off(assignments), min_slot=1024)
+    case.configure(plan=0xA500 | plan, modulation=transmit.modulation_word(assignments), min_slot=1024)
     case.port.config(9, 0x0003)
     case.strobe()
     for slot, units in enumerate(slot_units):
         if slot + 1 < len(slot_plans):
             plan, assignments = slot_plans[slot + 1]
-            case.configure(plan=plan, modulation=units_off(assignments))
+            case.configure(plan=plan, modulation=transmit.modulation_word(assignments))
         tags = case.traffic(units, snr_db=30.0, echo=True)
         case.send(tags)
         case.strobe()
@@ -295,7 +291,7 @@ def wide():
     case = Case(303)
     # give the other tags of each channel codes of their own, which must be ignored
     assignments = {0: MOD_16QAM, 1: MOD_QPSK, 2: MOD_8PSK, 3: MOD_16QAM, 8: MOD_8PSK, 9: MOD_16QAM, 10: MOD_QPSK, 11: MOD_8PSK}
-    case.configure(plan=0x02 | (0x01 << 4), modulation=units_off(assignments), min_slot=1024)
+    case.configure(plan=0x02 | (0x01 << 4), modulation=transmit.modulation_word(assignments), min_slot=1024)
     case.strobe()
     tags = case.traffic([(0, 4, MOD_16QAM, True), (8, 2, MOD_8PSK, True), (10, 2, MOD_QPSK, True)], snr_db=30.0, echo=True)
     case.send(tags, shuffle=True)
@@ -313,7 +309,7 @@ def wide():
 def mixed():
     case = Case(404)
     assignments = {0: MOD_QPSK, 1: MOD_8PSK, 2: MOD_16QAM, 3: MOD_QPSK}
-    case.configure(modulation=units_off(assignments), min_slot=1024)
+    case.configure(modulation=transmit.modulation_word(assignments), min_slot=1024)
 
     # send samples before the first strobe, which must be dropped and not counted
     for index in range(8):
@@ -336,7 +332,7 @@ def early_strobe():
     case = Case(505)
     assignments = {0: MOD_16QAM, 1: MOD_8PSK}
     units = [(0, 1, MOD_16QAM, True), (1, 1, MOD_8PSK, True)]
-    case.configure(modulation=units_off(assignments), min_slot=2048)
+    case.configure(modulation=transmit.modulation_word(assignments), min_slot=2048)
     case.strobe()
 
     # slot 0: strobes after 100 and 2,047 sample words are ignored, the one after 2,048 is taken
@@ -370,17 +366,17 @@ def outrun():
     case = Case(606)
     active = {unit: MOD_16QAM for unit in range(4)}
     units = [(tag, 1, MOD_16QAM, True) for tag in range(4)]
-    case.configure(modulation=units_off(active), min_slot=64)
+    case.configure(modulation=transmit.modulation_word(active), min_slot=64)
     case.strobe()
 
     # slot 0: four 16QAM units; slot 1 is set up with every unit off
-    case.configure(modulation=units_off({}))
+    case.configure(modulation=transmit.modulation_word({}))
     tags = case.traffic(units, snr_db=30.0)
     case.send(tags)
     case.strobe()
 
     # slot 1: 64 sample words; slot 2 is set up with the four units again
-    case.configure(modulation=units_off(active))
+    case.configure(modulation=transmit.modulation_word(active))
     noise = {tag: [(case.rng.randrange(-20, 20), case.rng.randrange(-20, 20)) for _ in range(16)] for tag in range(4)}
     case.send(noise, count=16)
     case.strobe()
@@ -403,7 +399,7 @@ def outrun():
 # Case: rst_n in mid-traffic, then a fresh run
 def reset_mid():
     first = Case(707)
-    first.configure(modulation=units_off({0: MOD_8PSK}), min_slot=1024)
+    first.configure(modulation=transmit.modulation_word({0: MOD_8PSK}), min_slot=1024)
     first.strobe()
     tags = first.traffic([(0, 1, MOD_8PSK, True)], snr_db=30.0)
     first.send(tags)
@@ -415,7 +411,7 @@ def reset_mid():
     first.run()
 
     second = Case(708)
-    second.configure(modulation=units_off({0: MOD_16QAM, 1: MOD_QPSK}), min_slot=1024)
+    second.configure(modulation=transmit.modulation_word({0: MOD_16QAM, 1: MOD_QPSK}), min_slot=1024)
     second.strobe()
     tags = second.traffic([(0, 1, MOD_16QAM, True), (1, 1, MOD_QPSK, True)], snr_db=30.0)
     second.send(tags)
