@@ -309,7 +309,7 @@ ignored. The registers cannot be read back.
      - minimum sample words between two taken strobes (15,360)
    * - 4
      - ``SYNC_MIN``
-     - 0x0030
+     - 0x0034
      - minimum detector metric (below) for a burst to be demodulated
 
 Modulation codes: 0 pi/4-QPSK, 1 8PSK, 2 16QAM, 3 off (the unit is not

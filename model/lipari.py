@@ -13,7 +13,7 @@ COUNT_LIMIT = 0xFFFF
 MOD_OFF = 3
 
 REGISTER_NAMES = ["plan", "mod_lo", "mod_hi", "min_slot", "sync_min"]
-RESET_VALUES = {"plan": 0x0000, "mod_lo": 0x0000, "mod_hi": 0x0000, "min_slot": 0x3C00, "sync_min": 0x0030}
+RESET_VALUES = {"plan": 0x0000, "mod_lo": 0x0000, "mod_hi": 0x0000, "min_slot": 0x3C00, "sync_min": 0x0034}
 
 # A slot is taken as released this many sample_clk cycles after the strobe
 # that ended it. This is the 200 us drain limit (23,040 core cycles at six

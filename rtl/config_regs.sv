@@ -66,7 +66,7 @@ module config_regs (
 
     always_ff @(posedge register_clk[4] or negedge rst_n) begin
         if (!rst_n) begin
-            sync_min <= 16'h0030;
+            sync_min <= 16'h0034;
         end else begin
             sync_min <= config_data;
         end

@@ -56,12 +56,12 @@ The metric runs from 0 to 64. A clean preamble gives 64 at any carrier phase,
 because each term then lies on one of two neighbouring axes. The search covers
 p = 0 to 63 and all four bins. The best candidate is the one with the highest
 metric. On a tie the lowest p wins, and for equal p the lowest bin. The burst
-is found when the best metric is at least ``SYNC_MIN``. The reset value 0x0030
-(48, three quarters of the full scale) suits this scale. With noise alone
-in the first bank, 1% of units reach 48 and 0.1% reach 50 or 52, while no
-burst at 20 dB with a carrier offset of up to 1% of the symbol rate scored
-below 52 in the self test. A threshold of 52 (0x0034) cuts the false
-detections to about 0.1% and still keeps every burst of the self test.
+is found when the best metric is at least ``SYNC_MIN``, which resets to
+0x0034 (52). With noise alone in the first bank, 1% of units reach 48 and
+0.1% reach 50 or 52, while no burst at 20 dB with a carrier offset of up to 1%
+of the symbol rate scored below 52 in the self test. So 52 keeps every burst
+of the self test and takes about 0.1% of noise-only units as bursts, against
+1% at 48.
 
 The bins are 11.25 degrees a symbol apart, which is 2,048 in units of 2^16
 for a full turn. Bin 2 cannot tell plus from minus 22.5 degrees a symbol and

@@ -67,8 +67,8 @@ Open:
   43 bursts in the bench cases). The lanes still converge, but the amplitude
   estimate halves and one 8PSK burst of the `mixed` case has 5 bit errors in
   the model.
-- `SYNC_MIN` resets to 48, at which about 1% of noise-only units are taken as
-  bursts; 52 would cut that to about 0.1%.
+- With `SYNC_MIN` at its reset value of 52, about 0.1% of noise-only units are
+  still taken as bursts (front end self test).
 - The soft-bit port and SRAM hold can only be judged after the clock tree.
 
 ## Documents
