@@ -85,7 +85,8 @@ each test is kept in the README.
      - Write data and address registers are shared per stack, so a collar is
        its read registers, BIST compare and a few controls; the channel width
        and halos are derived in the floorplan script.
-     - global route of the placed floorplan with no overflow (not run yet)
+     - global route of the placed floorplan: no overflow on any layer (run
+       ``global_route_trial``)
    * - DR9
      - One leaf buffer for the 22 soft-bit registers and the ``soft_clk``
        toggle register has a fanout of 23 against the kit's limit of 8.
