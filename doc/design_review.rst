@@ -42,8 +42,8 @@ each test is kept in the README.
        synchronized start request and cleared at the end of the run or by a
        TAP reset.
      - bench run ``notap``; four-state reset simulation (run ``notap`` of the
-       Icarus check); gate-level runs from random and all-ones starts (not run
-       yet)
+       Icarus check); every bench run on the synthesized netlist from random
+       and all-ones starts (the final netlist not yet)
    * - DR4
      - A 25 ns TDO budget against the rising edge of TCK leaves nothing for the
        flip-flop and pad, because TDO changes on the falling edge 25 ns

@@ -33,6 +33,7 @@ lock,design,bench,coverage,mutants`), the layout figures from `make place` and
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | same |
 | Signal layers | Metal1 to TopMetal1 | no signal above TopMetal1 | same |
 | Bench runs on the RTL | all pass | 11 of 11 | sign-off `bench` |
+| Bench runs on the synthesized netlist, three random starts and all ones | all pass | 11 of 11 (netlist of `74c1bba`); the final netlist does not exist yet | sign-off `gatesim` |
 | Line and branch coverage | 90% | 98.3% lines, 95.7% branches | sign-off `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | sign-off `mutants` |
 | Static IR drop | 1.6% at simulated power | not run | |
