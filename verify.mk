@@ -2,13 +2,16 @@
 
 SIGNOFF := signoff run signoff/lipari_demod.toml
 
-.PHONY: ci vectors bench units xcheck signoff-function
+.PHONY: ci vectors bench units xcheck signoff-function signoff-size
 
 # Test command of CI
-ci: signoff-function units xcheck check-floorplan signoff-early
+ci: signoff-function units xcheck check-floorplan signoff-size signoff-early
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+signoff-size: synth
+	$(SIGNOFF) --only size --out build/signoff/size
 
 vectors:
 	python3 model/vectors.py

@@ -26,7 +26,7 @@ lock,design,bench,coverage,mutants`), the layout figures from `make place` and
 | Hold at the fast corner | >= 0 | -0.19 ns at SRAM inputs, before any hold repair | same |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles (Update-DR to done seen) | bench `mbist` |
-| Cells | about 32,000 | 53,129 logic cells (110,097 with synthesis buffers), 67,103 placed | `runs/lane_count.rst` |
+| Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 53,129 logic cells (110,097 with synthesis buffers), 67,103 placed; sign-off `size` passes | `runs/lane_count.rst` |
 | Utilization | 53% | 53.04% of 5.276 mm2 | `make check-floorplan` |
 | Core aspect ratio | at most 1.2 | 1.19 (2,506 x 2,105 um) | same |
 | Keep-out, a fifth of the core width, northeast | placement and Metal1-TopMetal1 blockage | 501 um square, nothing inside, only top-metal straps cross | same |
@@ -94,8 +94,9 @@ The test command, run by CI, is:
     make ci
 
 It runs `signoff run signoff/lipari_demod.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement, the floorplan check, and
-`signoff run --early` on the placed database.
+the unit benches, the four-state reset simulation, the flow through global
+placement, the floorplan check, the sign-off `size` check on the synthesized
+netlist and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
