@@ -238,7 +238,8 @@ def workload():
     case.send(tags)
     case.strobe()
     tags = case.traffic([(tag, 1, MOD_16QAM, True) for tag in range(16)], snr_db=30.0, echo=True)
-    case.send(tags, count=128)
+    # Keep the sample port busy for the whole drain, so the power window sees both ports at full rate
+    case.send(tags, count=192)
     case.run()
     drain_start = case.starts[1]
     notes = [
@@ -246,7 +247,7 @@ def workload():
         "The strobe that ends slot 0 is word %d, where the drain measurement starts." % drain_start,
         "Slot 1 is never ended, so it has no output.",
     ]
-    return save("workload", [("", case, ())], "Slot 0 carries 16 units on 16QAM at the full port rate, followed by 128 rounds of slot 1.",
+    return save("workload", [("", case, ())], "Slot 0 carries 16 units on 16QAM at the full port rate, followed by 192 rounds of slot 1.",
                 notes, [("drain_start_word", drain_start)])
 
 
