@@ -45,16 +45,18 @@ FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/settings.tcl flow/floorplan.tcl 
 SCAN_KEY := $(call key,flow/scan.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call key,flow/pdn.tcl,$(SCAN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/check_mode.tcl,$(PDN_KEY))
+STITCH_KEY := $(call key,flow/stitch.tcl,$(PLACE_KEY))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan scan pdn place flow check-floorplan signoff-early layout-picture
+.PHONY: synth floorplan scan pdn place stitch flow check-floorplan signoff-early layout-picture
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 scan: $(STAMPS)/scan.$(SCAN_KEY)
 pdn: $(STAMPS)/pdn.$(PDN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
+stitch: $(STAMPS)/stitch.$(STITCH_KEY)
 flow: place
 
 # A stage also reruns when its database has gone
@@ -91,8 +93,12 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/pdn.$(PDN_KEY) $(call missing,$(FLOW_BUI
 	done
 	rm -f $(STAMPS)/place.* && touch $@
 
-check-floorplan: place
-	FLOORPLAN_ODB=$(FLOW_BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+$(STAMPS)/stitch.$(STITCH_KEY): $(STAMPS)/place.$(PLACE_KEY) $(call missing,$(FLOW_BUILD)/6_stitch.odb)
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
+	rm -f $(STAMPS)/stitch.* && touch $@
+
+check-floorplan: stitch
+	FLOORPLAN_ODB=$(FLOW_BUILD)/6_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 layout-picture: place
 	LAYOUT_ODB=$(FLOW_BUILD)/5_place.odb LAYOUT_PNG=$(FLOW_BUILD)/5_place.png $(OPENROAD) flow/layout_picture.tcl

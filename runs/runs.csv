@@ -7,3 +7,5 @@ place_inputs_unloaded,global placement,66631,,2502.24 x 2101.68,5.259,53.0,0.10,
 place_lane_register,global placement,67039,,2506.08 x 2105.46,5.276,53.0,0.10,-0.37,-4.276,-97.390,,not routed,placed_timing_closure.rst
 place_repaired,global placement,67103,,2506.08 x 2105.46,5.276,53.04,0.10,+0.02,-4.179,-87.243,-0.19,not routed,placed_timing_closure.rst
 global_route_trial,global route,67103,,2506.08 x 2105.46,5.276,53.04,0 (route),,-4.202,,,not routed,global_route_trial.rst
+place_head,global placement,66635,,2506.08 x 2105.46,5.277,53.0,0.10,-0.02,-4.143,-86.865,,not routed,placed_timing_closure.rst
+stitch_first,scan stitching,66635,,2506.08 x 2105.46,5.277,53.04,,,-17.798,-355.093,,not routed,stitch_first.rst

@@ -185,7 +185,149 @@ foreach inst [$block getInsts] {
 }
 report scan_flops [expr {$scanned > 0 && ![llength $plain]}] "$scanned scan flops, [llength $plain] plain flops"
 report clock_gates [expr {$gates > 0}] "$gates $clock_gate_master with test enable"
-puts "SKIP scan_chains            chains are stitched after placement"
+
+# Check the scan chains
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend loads {*}[net_loads [[$inst findITerm X] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc clock_root {net} {
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return undriven }
+        set inst [$driver getInst]
+        if {[string match *u_sample_clock_mux* [$inst getName]]} { return sample }
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            return [expr {[$net getName] eq "core_clk_core" ? "core" : [$inst getName]}]
+        }
+        set inputs [$inst findITerm CLK]
+        if {$inputs eq "NULL"} {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend inputs $iterm }
+            }
+        }
+        if {[llength $inputs] != 1} { return logic }
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+proc driver_master {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+    }
+    return none
+}
+set stitched 0
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set net [[$inst findITerm SCD] getNet]
+    if {$net ne "NULL" && [driver_master $net] ne "sg13g2_tielo"} { incr stitched }
+    set domain($inst) [clock_root [[$inst findITerm CLK] getNet]]
+    if {$domain($inst) in {sample core}} { lappend chain_flops $inst }
+}
+if {!$stitched} {
+    puts "SKIP scan_chains            no scan input is stitched yet"
+} else {
+    # Trace each chain from its scan-in pad
+    set lengths {}
+    set broken {}
+    set on_chain {}
+    set missing_latches {}
+    set bad_latches {}
+    set latch_count 0
+    set stage1_ends {}
+    set out_nets {}
+    for {set k 0} {$k < 16} {incr k} {
+        lappend out_nets [[[$block findInst u_pad_soft_data_$k.u_pad] findITerm c2p] getNet]
+    }
+    for {set k 0} {$k < 16} {incr k} {
+        set in_name [expr {$k < 8 ? "sample_i_$k" : "sample_q_[expr {$k - 8}]"}]
+        set net [[[$block findInst u_pad_$in_name.u_pad] findITerm p2c] getNet]
+        set flops {}
+        set latch NULL
+        set previous NULL
+        set end NULL
+        while {1} {
+            set next {}
+            foreach iterm [net_loads $net] {
+                set master [[[$iterm getInst] getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {($master in $scan_masters && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D") || ([string match sg13g2_mux2_* $master] && $pin eq "A1" && [[[$iterm getInst] findITerm X] getNet] in $out_nets)} {
+                    lappend next $iterm
+                }
+            }
+            if {[llength $next] != 1} {
+                lappend broken "chain $k after [llength $flops] flops ([llength $next] scan loads)"
+                break
+            }
+            set inst [[lindex $next 0] getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_mux2_* $master]} {
+                set end $inst
+                break
+            }
+            if {$master eq "sg13g2_dllrq_1"} {
+                set latch $inst
+                incr latch_count
+                set net [[$inst findITerm Q] getNet]
+                continue
+            }
+            if {$previous ne "NULL" && $domain($previous) ne $domain($inst)} {
+                if {$latch eq "NULL"} {
+                    lappend missing_latches "chain $k at [$inst getName]"
+                } elseif {[[$latch findITerm GATE_N] getNet] ne [[$previous findITerm CLK] getNet] || [driver_master [[$latch findITerm RESET_B] getNet]] ne "sg13g2_tiehi"} {
+                    lappend bad_latches [$latch getName]
+                }
+            }
+            set latch NULL
+            lappend flops $inst
+            dict set on_chain $inst 1
+            set previous $inst
+            set net [[$inst findITerm Q] getNet]
+        }
+        lappend lengths [llength $flops]
+        if {$end ne "NULL"} {
+            if {[[$end findITerm X] getNet] ne [lindex $out_nets $k]} { lappend broken "chain $k ends off soft_data\[$k\]" }
+        }
+        if {[llength $flops] && [string match *u_stage1* [[lindex $flops end] getName]]} {
+            lappend stage1_ends "chain $k"
+        }
+    }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    report scan_chains [expr {![llength $broken]}] \
+        [expr {[llength $broken] ? "[llength $broken] broken: [lrange $broken 0 3]" : "16 chains from the sample pads to the soft_data pads"}]
+    report scan_balance [expr {$longest > 0 && $longest - $shortest <= 0.02 * $longest}] \
+        [format "%d to %d flops, %.2f%% spread, at most 2%%" $shortest $longest [expr {$longest ? 100.0 * ($longest - $shortest) / $longest : 100.0}]]
+    set off_chain [lmap inst $chain_flops { expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]} }]
+    report scan_coverage [expr {![llength $off_chain]}] \
+        "[dict size $on_chain] of [llength $chain_flops] core and sample scan flops on a chain[expr {[llength $off_chain] ? ", first missing [lrange $off_chain 0 2]" : ""}]"
+    report scan_lockup [expr {![llength $missing_latches] && ![llength $bad_latches]}] \
+        "$latch_count lockup latches, [llength $missing_latches] crossings without one, [llength $bad_latches] wired wrong[expr {[llength $missing_latches] ? ", first [lindex $missing_latches 0]" : ""}]"
+    set untied {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $scan_masters && $domain($inst) ni {sample core}} {
+            if {[driver_master [[$inst findITerm SCE] getNet]] ne "sg13g2_tielo"} { lappend untied [$inst getName] }
+        }
+    }
+    report scan_tap_tied [expr {![llength $untied]}] \
+        "[llength $untied] flops off the sample and core trees with a live scan enable[expr {[llength $untied] ? ", first [lrange $untied 0 2]" : ""}]"
+    report scan_chain_ends [expr {![llength $stage1_ends]}] \
+        [expr {[llength $stage1_ends] ? "synchronizer first stage at the end of [join $stage1_ends {, }]" : "no chain ends on a synchronizer first stage"}]
+}
 
 if {$failures} {
     puts "check_floorplan: FAILED, $failures checks failed"
