@@ -10,31 +10,33 @@ IEEE 1149.1 TAP.
 
 ![Placed layout](runs/lipari_place.png)
 
-The design is **not signed off**. It is placed on its floorplan; clock tree,
-routing, fill, seal ring and GDS are not built yet.
+The design is **not signed off**. It is placed on its floorplan and its scan
+chains are stitched; clock trees, routing, fill, seal ring and GDS are not
+built yet.
 
 ## Targets and results
 
-Figures come from commit `74c1bba`: the bench, coverage and mutant figures
-from `make signoff-function` (the sign-off command's `--only
-lock,design,bench,coverage,mutants`), the layout figures from `make place` and
-`make check-floorplan` (run records in `runs/`).
+Figures come from commit `6079136` unless a row names another: the bench,
+coverage and mutant figures from `make signoff-function` (the sign-off
+command's `--only lock,design,bench,coverage,mutants`), the layout figures
+from `make place`, `make stitch` and `make check-floorplan` (run records in
+`runs/`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -0.02 ns WNS at placement, ideal clocks (+0.02 ns at `74c1bba`) | `runs/placed_timing_closure.rst` |
-| Hold at the fast corner | >= 0 | -0.19 ns at SRAM inputs, before any hold repair | same |
+| Hold at the fast corner | >= 0 | -0.19 ns at SRAM inputs, before any hold repair (at `74c1bba`) | same |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles (Update-DR to done seen) | bench `mbist` |
-| Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 53,129 logic cells (110,097 with synthesis buffers), 67,103 placed; sign-off `size` passes | `runs/lane_count.rst` |
-| Utilization | 53% | 53.04% of 5.276 mm2 | `make check-floorplan` |
+| Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 53,320 logic cells (110,610 with synthesis buffers), 66,635 placed; sign-off `size` passes | `runs/lane_count.rst` |
+| Utilization | 53% | 53.04% of 5.277 mm2 | `make check-floorplan` |
 | Core aspect ratio | at most 1.2 | 1.19 (2,506 x 2,105 um) | same |
 | Keep-out, a fifth of the core width, northeast | placement and Metal1-TopMetal1 blockage | 501 um square, nothing inside, only top-metal straps cross | same |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | same |
 | Signal layers | Metal1 to TopMetal1 | no signal above TopMetal1 | same |
 | Bench runs on the RTL | all pass | 11 of 11 | sign-off `bench` |
 | Bench runs on the synthesized netlist, three random starts and all ones | all pass | 11 of 11 (netlist of `74c1bba`); the final netlist does not exist yet | sign-off `gatesim` |
-| Line and branch coverage | 90% | 98.3% lines, 95.7% branches | sign-off `coverage` |
+| Line and branch coverage | 90% | 98.3% lines, 95.8% branches | sign-off `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | sign-off `mutants` |
 | Static IR drop | 1.6% at simulated power | not run | |
 | Scan chains | 16 within 2% | 16 chains of 607 to 608 flops (0.16%), one lockup latch; not simulated yet | `runs/stitch_first.rst`, `make check-floorplan` |
@@ -61,7 +63,7 @@ Open:
   first flop of each chain, and the functional constraints time that path
   against the 8.68 ns crossing bound (-17.3 ns). It needs a written exception
   for the scan data pins, which are unused while scan enable is held low.
-- Size: 53,129 logic cells against about 32,000 planned. Each lane is about
+- Size: 53,320 logic cells against about 32,000 planned. Each lane is about
   18,000 cells and the scheduler's descriptor queues about 2,000 flip-flops.
   This stands as `cell_count` in `signoff/pending`.
 - Four mutants survive with no test, because no behaviour that the
