@@ -212,10 +212,10 @@ Test-mode clocking
      - not on the chains, keeps running
    * - status synchronizers to the TAP (14)
      - ``jtag_tck``
-     - instantiated cells, not scan flip-flops
+     - scan flip-flops tied off, not on the chains
    * - start and TAP reset synchronizers (2)
      - ``core_clk``
-     - instantiated cells, not scan flip-flops
+     - on the chains
    * - BIST sequencer
      - ``core_clk`` through a clock gate
      - on the chains, gate opened by the scan enable
@@ -225,18 +225,155 @@ the scan enable (``sample_valid`` in test mode), and the sequencer shifts and
 captures like the rest of the core. The two clocks are asynchronous, and the
 only paths between them end at the first stage of a synchronizer.
 
-If you do not use the TAP during a scan test, hold ``jtag_trst_n`` low and
-stop ``jtag_tck``. The start request is then 0 and the TAP reset is held, and
-the inputs that the TAP gives the core are constant. A scan test leaves
-arbitrary values in the sequencer, ``bist_mode`` among them. Pulse ``rst_n``
-after it.
+If you do not use the TAP during a scan test, reset it and then hold
+``jtag_trst_n`` and TMS high. The TAP stays in Test-Logic-Reset whether
+``jtag_tck`` runs or not, the start request is 0 and the TAP reset to the core
+is constant. Do not hold ``jtag_trst_n`` low while you shift. It also resets
+the start synchronizer and the sequencer's copy of the start toggle, which are
+on a chain, and that chain would lose every bit shifted in ahead of them. A
+scan test leaves arbitrary values in the sequencer, ``bist_mode`` among them.
+Pulse ``rst_n`` after it.
 
 Scan chains
 -----------
 
-The core has 16 scan chains of mux-D scan flip-flops, with their inputs on the
-sample port pads and their outputs on the soft-bit port pads (interface
-document, Scan test). The chains are stitched in placement order after
-placement, with a lockup latch wherever a chain passes between the sample
-clock tree and the core clock tree. The order and length of each chain come
-from the stitching run and are listed here from its report once it has run.
+All flip-flops of the core and sample domains are mux-D scan flip-flops
+(``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2``) on 16 chains. The clock gates
+are ``sg13g2_slgcp_1`` cells with the scan enable on their test enable, so all
+gated clocks run while you shift. In test mode the clock mux at the root of the
+sample clock tree selects ``core_clk``, and ``core_clk`` clocks all scan cells.
+
+The chains are stitched after placement, in placement order, and differ in
+length by one cell at most. Within a chain the sample-domain flip-flops come
+ahead of the core-domain flip-flops, so a chain passes between the two clock
+trees at most once, from the sample tree to the core tree. A lockup latch
+(``sg13g2_dllrq_1``) is placed at that crossing. Its gate is the clock of the
+launching flip-flop, and it is transparent while that clock is low, so the
+first core-domain flip-flop receives the bit half a cycle after launch. Skew
+of up to half a cycle between the trees therefore cannot cause a hold failure.
+The latch is not a shift stage and does not count in the chain length.
+
+The scan input of each chain passes through an ``sg13g2_and2_1`` with
+``test_mode`` at the chain head, which holds the first flip-flop's scan input
+low in the functional modes. The last flip-flop of each chain drives an
+``sg13g2_mux2_1`` in front of its ``soft_data`` pad, and the mux selects the
+chain while ``test_mode`` is high.
+
+These registers are treated differently:
+
+- The TAP controller and its registers (59 flip-flops) and the 14 status
+  synchronizers to the TAP (28 flip-flops) run on ``jtag_tck``. They are scan
+  flip-flops with their scan enable and scan input tied low, and are kept off
+  the chains, because the TAP must stay usable to start the BIST while
+  patterns are loaded and ``jtag_tck`` is not a shift clock.
+- No chain ends on the first stage of a synchronizer. The last flip-flop of a
+  chain also drives the long scan-out net to its pad, and that load would slow
+  the output of a first stage and take time from metastability resolution in
+  functional operation.
+- The twelve SRAM macros are not scanned. A scan test destroys their contents,
+  and the pattern generator must treat their read data as unknown.
+
+Scan ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain k
+     - Scan in
+     - Scan out
+   * - 0 to 7
+     - ``sample_i[k]``
+     - ``soft_data[k]``
+   * - 8 to 15
+     - ``sample_q[k-8]``
+     - ``soft_data[k]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Pin
+     - In scan test
+   * - test mode
+     - ``test_mode``
+     - high for the whole test
+   * - scan clock
+     - ``core_clk``
+     - 40 ns period, 50% duty cycle, for shift and capture
+   * - scan enable
+     - ``sample_valid``
+     - high to shift, low to capture
+   * - reset
+     - ``rst_n``
+     - reaches the flip-flops directly, active low
+   * - TAP reset
+     - ``jtag_trst_n``
+     - high (see Test-mode clocking)
+   * - sample clock
+     - ``sample_clk``
+     - not used, hold low
+
+In test mode the two reset synchronizers of ``rst_n`` are bypassed, so
+``rst_n`` resets all chained flip-flops that have a reset at once and releases
+them at once, without a clock edge. The other sample port inputs
+(``sample_tag``, ``sample_slot``) are primary inputs of the patterns, and the
+other soft-bit port outputs (``soft_clk``, ``soft_tag``, ``soft_valid``,
+``soft_last``) are primary outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget at the pins
+     - Reference edge
+   * - sample port inputs, scan enable included
+     - valid 16 ns after the edge, held 0 ns
+     - ``core_clk`` rising
+   * - soft-bit port outputs
+     - valid 20 ns after the edge, held until the next rising edge
+     - ``core_clk`` rising
+
+Running a scan test
+~~~~~~~~~~~~~~~~~~~
+
+#. Drive ``test_mode`` high and keep it high until the test is over.
+#. Reset the TAP with ``jtag_trst_n`` low, then hold ``jtag_trst_n`` and TMS
+   high.
+#. Pulse ``rst_n`` low, then hold it high. The flip-flops with a reset are
+   held in reset while ``rst_n`` is low, so ``rst_n`` must be high whenever you
+   shift.
+#. Load the first pattern. Drive ``sample_valid`` high and give as many
+   ``core_clk`` cycles as the longest chain has cells, with the next bit of
+   each chain on its scan-in pad in every cycle. The bit for position 0 goes
+   in last, and a shorter chain takes filler bits first.
+#. Capture. Drive ``sample_valid`` low, apply the primary inputs of the
+   pattern and give its capture cycles, usually one.
+#. Unload the pattern and load the next at once. Drive ``sample_valid`` high.
+   Before the first shift edge ``soft_data[k]`` already shows the last cell of
+   chain k, and the cell at position p of a chain of length L appears after
+   L - 1 - p shift edges. Strobe the ``soft_data`` pads before each rising
+   edge of ``core_clk``.
+#. Repeat the capture and the unload for every pattern, and unload once more
+   after the last one.
+#. Drive ``test_mode`` low and pulse ``rst_n`` before you use the chip again.
+
+Chain order
+~~~~~~~~~~~
+
+Position 0 is the cell next to the scan-in pad. A lockup latch is listed with
+the position of the first core-domain cell behind it.
+
+.. include:: test_chains.rst
+
+The table is written from the report of the stitching stage. After each
+stitching run, regenerate it with::
+
+   python3 scripts/chain_table.py ORDER_FILE
+
+The script reads ``build/flow/6_stitch_chains.rpt``, rewrites this table and
+writes the full chain order to ``ORDER_FILE``, one line per cell with chain,
+position, instance, clock domain and the lockup latch ahead of the cell, or
+``-``. The instance names there are those of the placed database, with
+escaped brackets. The script stops with a message on a missing or malformed
+report, on a missing chain and on a gap in the positions of a chain.

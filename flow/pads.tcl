@@ -102,11 +102,11 @@ foreach bterm [$block getBTerms] {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
         foreach box $boxes {
-            set moved [odb::dbBPin_create $bterm]
             odb::dbBox_create $moved $terminal_layer {*}$box
-            $moved setPlacementStatus FIRM
         }
+        $moved setPlacementStatus FIRM
     }
 }
 remove_io_rows

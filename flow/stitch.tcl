@@ -10,6 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set tiehi_master [[ord::get_db] findMaster sg13g2_tiehi]
 set tielo_master [[ord::get_db] findMaster sg13g2_tielo]
 
@@ -261,7 +262,16 @@ proc output_net {inst pin} {
 set latch_total 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set latches($k) 0
-    set previous_net [[$in_pad($k) findITerm p2c] getNet]
+
+    # Gate the scan input with test_mode
+    # The chain head's SCD would otherwise put the sample pad on a core flop in the functional modes. The gate holds it low there, so no timing exception is needed.
+    set gate [odb::dbInst_create $block $and_master "scan_in_gate_$k"]
+    [$gate findITerm A] connect [[$in_pad($k) findITerm p2c] getNet]
+    [$gate findITerm B] connect $test_mode_net
+    set previous_net [odb::dbNet_create $block "scan_in_gate_${k}_x"]
+    [$gate findITerm X] connect $previous_net
+    lassign [center [lindex $chain($k) 0]] x y
+    place_near $gate $x $y
     set previous {}
     foreach inst $chain($k) {
         if {$previous ne "" && $domain($previous) ne $domain($inst)} {
@@ -279,6 +289,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             lassign [$previous getLocation] x y
             place_near $latch $x $y
             place_near $tie $x $y
+            set latch_ahead($inst) [$latch getName]
             incr latches($k)
             incr latch_total
         }
@@ -315,6 +326,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
     puts [format "%-5d %6d  %-60s %-60s %d" $k [llength $chain($k)] \
         [[lindex $chain($k) 0] getName] [[lindex $chain($k) end] getName] $latches($k)]
 }
+
+# Write the chain order
+set report [open $build_dir/6_stitch_chains.rpt w]
+puts $report "# chain position instance clock lockup_latch_ahead"
+for {set k 0} {$k < $chain_count} {incr k} {
+    set position 0
+    foreach inst $chain($k) {
+        set latch [expr {[info exists latch_ahead($inst)] ? $latch_ahead($inst) : "-"}]
+        puts $report "$k $position [$inst getName] $domain($inst) $latch"
+        incr position
+    }
+}
+close $report
+
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts [format "Stitch: %d flops on %d chains, %d to %d long (%.2f%% spread), %d lockup latches" \
@@ -323,7 +348,9 @@ if {$longest - $shortest > 0.02 * $longest} {
     stage_error "chain lengths spread beyond 2%"
 }
 
-# Buffer the long scan nets
+# Buffer the long scan nets and the scan enable
+# Every mode holds test_mode or the scan enable constant, and the resizer leaves a constant net alone, so the enable's 9,856 loads would stay on one inverter. The case on test_mode is lifted for this repair.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 global_connect

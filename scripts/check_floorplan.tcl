@@ -192,7 +192,7 @@ proc net_loads {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
             lappend loads {*}[net_loads [[$inst findITerm X] getNet]]
         } else {
             lappend loads $iterm
@@ -229,6 +229,19 @@ proc driver_master {net} {
     }
     return none
 }
+
+# Net behind any buffers that drive a net
+proc buffered_source {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
 set stitched 0
 set chain_flops {}
 foreach inst [$block getInsts] {
@@ -250,12 +263,24 @@ if {!$stitched} {
     set latch_count 0
     set stage1_ends {}
     set out_nets {}
+    set test_mode_net [$block findNet test_mode_core]
     for {set k 0} {$k < 16} {incr k} {
         lappend out_nets [[[$block findInst u_pad_soft_data_$k.u_pad] findITerm c2p] getNet]
     }
     for {set k 0} {$k < 16} {incr k} {
         set in_name [expr {$k < 8 ? "sample_i_$k" : "sample_q_[expr {$k - 8}]"}]
         set net [[[$block findInst u_pad_$in_name.u_pad] findITerm p2c] getNet]
+        set gate NULL
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_and2_* [[$inst getMaster] getName]] && [buffered_source [[$inst findITerm B] getNet]] eq $test_mode_net} { set gate $inst }
+        }
+        if {$gate eq "NULL"} {
+            lappend broken "chain $k scan input not gated by test_mode"
+            lappend lengths 0
+            continue
+        }
+        set net [[$gate findITerm X] getNet]
         set flops {}
         set latch NULL
         set previous NULL

@@ -33,6 +33,10 @@ set soft_outputs [get_ports {soft_data[*] soft_tag[*] soft_valid soft_last}]
 set_output_delay -clock soft_clk -max 7.0 $soft_outputs
 set_output_delay -clock soft_clk -min 0.0 $soft_outputs
 
+# Soft-bit port phase
+# The port registers load only on the core_clk edge where the toggle register takes soft_clk low, so a word is launched half a soft_clk period after the rising edge before it. Move the hold check back one core_clk period to that edge. The bench's soft-port monitor fails on any output change within a core_clk period of a soft_clk rising edge.
+set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $soft_outputs
+
 source flow/sdc/jtag.sdc
 
 # Sample to core crossing
