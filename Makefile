@@ -33,6 +33,10 @@ export SLOW_LIBS := $(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(sram_kit)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     $(sram_kit)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(platform)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export TYP_LIBS := $(platform)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(sram_kit)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $(sram_kit)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $(platform)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export FAST_LIBS := $(platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(sram_kit)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $(sram_kit)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
@@ -46,10 +50,17 @@ SCAN_KEY := $(call key,flow/scan.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call key,flow/pdn.tcl,$(SCAN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/check_mode.tcl,$(PDN_KEY))
 STITCH_KEY := $(call key,flow/stitch.tcl,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/settings_route.tcl flow/cts.tcl flow/repair.tcl,$(STITCH_KEY))
+GROUTE_KEY := $(call key,flow/groute.tcl,$(CTS_KEY))
+DROUTE_KEY := $(call key,flow/droute.tcl,$(GROUTE_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl,$(DROUTE_KEY))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# Tree building, repair and routing take twice the threads of the other stages
+ROUTE_CORES := 8
+OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch flow check-floorplan signoff-early layout-picture
+.PHONY: synth floorplan scan pdn place stitch cts groute droute finish flow check-floorplan signoff-early layout-picture
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -57,6 +68,10 @@ scan: $(STAMPS)/scan.$(SCAN_KEY)
 pdn: $(STAMPS)/pdn.$(PDN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 stitch: $(STAMPS)/stitch.$(STITCH_KEY)
+cts: $(STAMPS)/cts.$(CTS_KEY)
+groute: $(STAMPS)/groute.$(GROUTE_KEY)
+droute: $(STAMPS)/droute.$(DROUTE_KEY)
+finish: $(STAMPS)/finish.$(FINISH_KEY)
 flow: place
 
 # A stage also reruns when its database has gone
@@ -96,6 +111,39 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/pdn.$(PDN_KEY) $(call missing,$(FLOW_BUI
 $(STAMPS)/stitch.$(STITCH_KEY): $(STAMPS)/place.$(PLACE_KEY) $(call missing,$(FLOW_BUILD)/6_stitch.odb)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
 	rm -f $(STAMPS)/stitch.* && touch $@
+
+# Clock trees, then setup repair at the slow corner and hold repair at the fast corner in each mode with hold checks of its own
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/stitch.$(STITCH_KEY) $(call missing,$(FLOW_BUILD)/7_hold.odb)
+	$(OPENROAD_ROUTE) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
+	MODE=func CHECK=max CORNER=slow INPUT_ODB=7_cts.odb OUTPUT_ODB=7_setup.odb $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(LOGS)/7_setup.log
+	MODE=func CHECK=min CORNER=fast INPUT_ODB=7_setup.odb OUTPUT_ODB=7_hold_func.odb $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(LOGS)/7_hold_func.log
+	MODE=shift CHECK=min CORNER=fast INPUT_ODB=7_hold_func.odb OUTPUT_ODB=7_hold_shift.odb $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(LOGS)/7_hold_shift.log
+	MODE=capture CHECK=min CORNER=fast INPUT_ODB=7_hold_shift.odb OUTPUT_ODB=7_hold.odb $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(LOGS)/7_hold_capture.log
+	rm -f $(STAMPS)/cts.* && touch $@
+
+$(STAMPS)/groute.$(GROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY) $(call missing,$(FLOW_BUILD)/8_groute.odb)
+	$(OPENROAD_ROUTE) flow/groute.tcl 2>&1 | tee $(LOGS)/8_groute.log
+	rm -f $(STAMPS)/groute.* && touch $@
+
+$(STAMPS)/droute.$(DROUTE_KEY): $(STAMPS)/groute.$(GROUTE_KEY) $(call missing,$(FLOW_BUILD)/9_route.odb)
+	$(OPENROAD_ROUTE) flow/droute.tcl 2>&1 | tee $(LOGS)/9_route.log
+	rm -f $(STAMPS)/droute.* && touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
+	rm -f $(STAMPS)/finish.* && touch $@
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of every mode
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: gds
+	for corner in slow typ fast; do \
+	    MODE=func CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/11_handoff_$$corner.log || exit 1; \
+	done
+	for mode in shift capture mbist; do \
+	    MODE=$$mode CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/11_handoff_$$mode.log || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)
 
 check-floorplan: stitch
 	FLOORPLAN_ODB=$(FLOW_BUILD)/6_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl

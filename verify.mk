@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/lipari_demod.toml
 
-.PHONY: ci vectors bench units xcheck signoff-function signoff-size
+.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout
 
 # Test command of CI
 ci: signoff-function units xcheck check-floorplan signoff-size signoff-early
@@ -26,6 +26,35 @@ units:
 	bash tests/input/run.sh
 	bash tests/output/run.sh
 	bash tests/test_ctrl/run.sh
+	bash tests/chain_table/run.sh
 
 xcheck:
 	bash tests/xcheck/run.sh
+
+# Full sign-off
+# Every step runs even when one before it fails, and the target fails at the end if any did.
+signoff:
+	status=0; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-full || status=1; \
+	$(MAKE) signoff-ir-mbist || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-layout || status=1; \
+	exit $$status
+
+signoff-full: finish gds
+	$(SIGNOFF) -j 8 --out build/signoff/full
+
+# Memory BIST power case
+signoff-ir-mbist: finish gds
+	$(SIGNOFF) --only power,ir -D power_case=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns --out build/signoff/ir_mbist
+
+scan-shift: finish
+	bash scripts/scan_shift/run.sh $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/6_stitch_chains.rpt
+
+# Layout figures on the final database
+# Hold buffers, scan wire share and port register skew, with the floorplan items of check-floorplan
+check-layout: finish
+	LAYOUT_ODB=$(FLOW_BUILD)/final/final.odb LAYOUT_LOGS=$(LOGS) LAYOUT_WORK=$(FLOW_BUILD)/check_layout \
+	    $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(FLOW_BUILD)/check_layout.log

@@ -250,6 +250,29 @@ register drives ``soft_clk``, so there is no internal divided clock.
 
 In test mode a clock mux at the root of the sample tree selects ``core_clk``.
 
+Clock trees
+~~~~~~~~~~~
+
+The core, sample and TCK trees are built separately, with clusters of at most
+eight sinks because the kit's fanout limit of 8 applies to clock nets too. Two
+kinds of load are taken off the core tree before it is built and hung on it
+afterwards, each through its own buffer:
+
+* Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are taken from the nearest tree net
+  that arrives early enough, and delay cells are added ahead of the buffer
+  until the macro is clocked 0.8 ns before the mean of the core registers at
+  the slow corner. This lead goes to the read path, whose clock-to-output
+  binds.
+* The test clock mux's ``core_clk`` input is taken where its arrival plus the
+  depth of the sample tree equals the core tree's mean latency, so that in
+  test mode the sample registers are clocked together with the core registers
+  and the chains' crossings and the capture paths between the two trees see
+  little skew.
+
+The 23 soft-bit registers and the ``soft_clk`` toggle register are placed
+together near the east pads and share one branch of the core tree, so that
+the data pads and the ``soft_clk`` pad see nearly the same clock.
+
 Resets
 ------
 

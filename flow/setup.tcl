@@ -7,10 +7,11 @@ set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build_dir $::env(BUILD_DIR)
 
 # Read a database with the slow and fast views
-proc read_stage {odb} {
+# A session that repairs or judges one corner loads that corner alone, because with both loaded OpenSTA gives a generated clock the latency of one corner against data of the other, so the soft-bit port reads several ns wrong.
+proc read_stage {odb {corners {slow fast}}} {
     read_db $odb
-    define_corners slow fast
-    foreach corner {slow fast} {
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach lib $::env([string toupper $corner]_LIBS) {
             read_liberty -corner $corner $lib
         }

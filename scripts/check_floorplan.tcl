@@ -33,7 +33,7 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match PAD* [$master getType]] || [string match COVER* [$master getType]]} continue
+    if {[string match PAD* [$master getType]] || [string match COVER* [$master getType]] || [$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
     if {[$master isBlock]} { lappend macros $inst }
 }

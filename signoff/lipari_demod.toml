@@ -2,6 +2,13 @@ include = "signoff/lipari_demod.limits.toml"
 design = "design.json"
 patience = 4
 
+# Power case
+# The slot-end peak by default. The memory BIST case runs with -D power_case=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns.
+[vars]
+power_case = "workload"
+power_from = "drain_start_ns"
+power_to = "drain_end_ns"
+
 [files]
 synth = "build/flow/synth/1_synth.v"
 odb = "build/flow/final/final.odb"
@@ -43,7 +50,15 @@ name = "mbist"
 sdc = ["flow/sdc/mbist.sdc"]
 
 [power]
-workload = "test=workload"
-# The slot-end peak: both lanes on 16QAM and both ports at full rate, from the strobe to the last word
-from_ns = "drain_start_ns"
-to_ns = "drain_end_ns"
+workload = "test=$power_case"
+# The slot-end peak: both lanes on 16QAM and both ports at full rate, from the strobe to the last word. The BIST case: the March run on all twelve macros.
+from_ns = "$power_from"
+to_ns = "$power_to"
+
+# Scan insertion
+# Scan flops, chain wiring, the scan-in gates and the scan-out muxes come after synthesis. test_mode held low is the functional mode, in which the chains are cut off and every soft_data pad takes its functional driver.
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan is stitched after placement"

@@ -1,0 +1,29 @@
+# Lipari-DEMOD clock tree and routing settings
+
+# Clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set sram_clock_lead 0.8
+set clock_tap_buffer sg13g2_buf_4
+set clock_tap_reserve 0.5
+set clock_tap_rounds 8
+set clock_tap_tolerance 0.08
+set clock_delay_cell sg13g2_dlygate4sd1_1
+set clock_delay_step 0.4
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_percent 10
+
+# Routing
+# Metal1 carries the cells' pins and rails, so routes start on Metal2 and reach Metal1 only at pins.
+set route_bottom_layer Metal2
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
