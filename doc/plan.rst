@@ -349,10 +349,35 @@ aspect ratio of 1.19:
      - 1.069 mm2
    * - ten 512x64 banks and two 512x32 pilot macros
      - 1.660 mm2
-   * - core
+   * - core (first synthesis)
      - 2,502 x 2,102 um, 5.26 mm2
    * - keep-out, a fifth of the core width
      - 500 um square in the northeast corner
+
+The die adds the same margin on every side of the core. From the die edge
+inward it holds the seal ring's 70 um, the 70 um bond pads, the 180 um I/O
+cells and a gap of 120 um for the core ring and the nets that run along the
+pad row. The 440 um are rounded up to the site width (0.48 um) across and to
+the row height (3.78 um) upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Across
+     - Upward
+   * - core
+     - 2,506.56 um
+     - 2,105.46 um
+   * - margin on each side
+     - 440.16 um
+     - 442.26 um
+   * - die
+     - 3,386.88 um
+     - 2,989.98 um
+
+The core is 5.277 mm2 and the die 10.13 mm2. The core follows the synthesized
+area, so these figures hold for the netlist that the RTL freeze fixes.
 
 The keep-out has a placement blockage and a routing blockage on Metal1 to
 TopMetal1, so only the TopMetal1 and TopMetal2 straps of the grid cross it.

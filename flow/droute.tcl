@@ -7,7 +7,7 @@ source flow/settings_route.tcl
 read_stage $build_dir/8_groute.odb slow
 read_mode_sdc func
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_bottom_layer-$signal_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
 if {![grt::have_routes]} {
     stage_error "8_groute.odb has no global routes"
 }
@@ -19,8 +19,7 @@ global_connect
 check_placement -verbose
 
 # Route
-set route_options [list -output_drc $build_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $signal_top_layer]
+set route_options [list -output_drc $build_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_iterations]
 detailed_route {*}$route_options
 
 # Repair antennas left after routing

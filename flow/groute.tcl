@@ -8,7 +8,7 @@ read_stage $build_dir/7_hold.odb slow
 read_mode_sdc func
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_bottom_layer-$signal_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

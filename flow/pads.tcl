@@ -96,17 +96,18 @@ place_io_terminals $pad_pins
 # The terminals land on the pads' top layer, but signals stay on Metal1 to TopMetal1 and TopMetal2 carries power alone.
 set terminal_layer [[ord::get_db_tech] findLayer TopMetal1]
 foreach bterm [$block getBTerms] {
+    set boxes {}
     foreach bpin [$bterm getBPins] {
-        set boxes {}
         foreach box [$bpin getBoxes] {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         odb::dbBPin_destroy $bpin
-        set moved [odb::dbBPin_create $bterm]
-        foreach box $boxes {
-            odb::dbBox_create $moved $terminal_layer {*}$box
-        }
-        $moved setPlacementStatus FIRM
     }
+    if {![llength $boxes]} continue
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+        odb::dbBox_create $moved $terminal_layer {*}$box
+    }
+    $moved setPlacementStatus FIRM
 }
 remove_io_rows

@@ -22,8 +22,11 @@ set hold_buffer_percent 10
 
 # Routing
 # Metal1 carries the cells' pins and rails, so routes start on Metal2 and reach Metal1 only at pins.
+# TopMetal1 is left to the grid's straps, because signal wires there met the macro grid's straps and vias over the banks and the router did not clear them in 15 passes. Metal4 and Metal5 had 7% use at global route.
 set route_bottom_layer Metal2
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_top_layer Metal5
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_iterations 20
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
