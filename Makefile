@@ -54,13 +54,15 @@ CTS_KEY := $(call key,flow/settings_route.tcl flow/cts.tcl flow/repair.tcl,$(STI
 GROUTE_KEY := $(call key,flow/groute.tcl,$(CTS_KEY))
 DROUTE_KEY := $(call key,flow/droute.tcl,$(GROUTE_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,$(DROUTE_KEY))
+GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Tree building, repair and routing take twice the threads of the other stages
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute finish flow check-floorplan signoff-early layout-picture
+.PHONY: synth floorplan scan pdn place stitch cts groute droute finish gds flow check-floorplan signoff-early layout-picture
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -72,6 +74,7 @@ cts: $(STAMPS)/cts.$(CTS_KEY)
 groute: $(STAMPS)/groute.$(GROUTE_KEY)
 droute: $(STAMPS)/droute.$(DROUTE_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
+gds: $(STAMPS)/gds.$(GDS_KEY)
 flow: place
 
 # A stage also reruns when its database has gone
@@ -132,6 +135,11 @@ $(STAMPS)/droute.$(DROUTE_KEY): $(STAMPS)/groute.$(GROUTE_KEY) $(call missing,$(
 $(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
 	rm -f $(STAMPS)/finish.* && touch $@
+
+# Stream, seal ring and fill
+$(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/finish.$(FINISH_KEY) $(call missing,$(FLOW_BUILD)/final/final.gds)
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/final/final.def --out $(FLOW_BUILD)/final/final.gds 2>&1 | tee $(LOGS)/10_gds.log
+	rm -f $(STAMPS)/gds.* && touch $@
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of every mode
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
