@@ -86,6 +86,19 @@ proc net_loads {net} {
     }
     return $loads
 }
+# Net behind any buffers that drive a net
+# Repair buffers the test_mode net, so a scan-in gate may sit behind them.
+proc buffered_source {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
 set test_mode_net [$block findNet test_mode_core]
 set out_nets {}
 for {set k 0} {$k < 16} {incr k} {
@@ -103,7 +116,7 @@ for {set k 0} {$k < 16} {incr k} {
     if {$pad ne "NULL" && $test_mode_net ne "NULL"} {
         foreach iterm [net_loads [[$pad findITerm p2c] getNet]] {
             set inst [$iterm getInst]
-            if {[string match sg13g2_and2_* [[$inst getMaster] getName]] && [[$inst findITerm B] getNet] eq $test_mode_net} { set gate $inst }
+            if {[string match sg13g2_and2_* [[$inst getMaster] getName]] && [buffered_source [[$inst findITerm B] getNet]] eq $test_mode_net} { set gate $inst }
         }
     }
     if {$gate eq "NULL"} {

@@ -62,3 +62,51 @@ hold = { test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan is stitched after placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the sample tree to the core tree, transparent only while the launching clock is low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_banks.g_bank[*].u_collar.fail", "u_core.u_banks.g_pilot[*].u_collar.fail", "u_core.u_capture.u_fifo.write_gray", "u_core.u_test.u_mbist_sequencer.bist_active", "u_core.u_test.u_mbist_sequencer.done", "u_core.u_test.u_tap_controller.test_logic_reset", "u_core.u_test.u_tap_registers.start_toggle"]
+reason = "two-stage synchronizers: the sample FIFO's Gray write pointer into core_clk, the TAP reset and the MBIST start toggle into core_clk, and the quasi-static BIST status into jtag_tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset.u_sync.u_stage1", "u_core.u_core_reset.u_sync.u_stage2"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_core_reset.u_sync.u_stage2"]
+to = ["u_core.u_sample_reset.u_sync.u_stage1", "u_core.u_sample_reset.u_sync.u_stage2"]
+reason = "the core domain's synchronized reset is released into the sample domain through the sample reset synchronizer, so the sample port opens only after the core has left reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_core_reset.u_sync.u_stage2"]
+to = ["u_core.u_test.u_tap_registers.start_toggle"]
+reason = "the core reset clears the MBIST start toggle asynchronously; the toggle's next state equals its state except at an Update-DR with the start bit, so its release on a TCK edge cannot change it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.u_fifo.g_entry[*].stored"]
+to = ["u_core.u_capture.u_fifo.read_word"]
+reason = "FIFO words, read on core_clk only after the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n", "rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives the resets, which stay inactive through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 TRST*, asserted asynchronously and released with TMS high, so the TAP stays in Test-Logic-Reset; the start synchronizer that it also clears holds no request then"
