@@ -44,6 +44,14 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Repair the nets that the diodes load
+# Each diode adds input capacitance to a net that placement repair had sized without it, and the SRAM inputs allow only 1 ns of slew.
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Route
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/8_groute_congestion.rpt -verbose

@@ -110,3 +110,8 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives t
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "IEEE 1149.1 TRST*, asserted asynchronously and released with TMS high, so the TAP stays in Test-Logic-Reset; the start synchronizer that it also clears holds no request then"
+
+# Board load on the pads
+[[timing.macro_pin]]
+name = ["u_pad_soft_*.u_pad/pad", "u_pad_jtag_tdo.u_pad/pad"]
+reason = "the 10 pF board load on the output pads' outside pins is above their Liberty limit (2.1 pF at the slow corner) and inside their delay tables, which reach 30 pF"
