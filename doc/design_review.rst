@@ -42,8 +42,8 @@ each test is kept in the README.
        synchronized start request and cleared at the end of the run or by a
        TAP reset.
      - bench run ``notap``; four-state reset simulation (run ``notap`` of the
-       Icarus check); every bench run on the synthesized netlist from random
-       and all-ones starts (the final netlist not yet)
+       Icarus check); every bench run on the synthesized and the final
+       netlist from random and all-ones starts (sign-off ``gatesim``)
    * - DR4
      - A 25 ns TDO budget against the rising edge of TCK leaves nothing for the
        flip-flop and pad, because TDO changes on the falling edge 25 ns
@@ -68,8 +68,9 @@ each test is kept in the README.
      - A lockup latch clocked by the launching tree at every crossing in
        either direction, the test clock mux fed from the root of the core
        tree, and hold repair with the shift and capture constraints.
-     - sign-off hold in shift and capture at the fast corner; scan shift
-       simulation (chains not stitched yet)
+     - scan shift simulation of the final netlist (all 16 chains flush);
+       sign-off hold in shift and capture, which misses by 0.34 ns on
+       19 to 41 endpoints in the first routed pass
    * - DR7
      - ``rst_n`` rises while ``core_clk`` is stopped, and the sample port
        takes words while the core behind it is still in reset.
@@ -93,8 +94,9 @@ each test is kept in the README.
      - medium
      - The registers are clustered at the middle of the east pads and fed by
        a sub-tree of one driver and three leaves.
-     - sign-off electrical and timing checks of the soft-bit port (not run
-       yet)
+     - sign-off electrical and timing checks of the soft-bit port; in the
+       first routed pass the registers sit 0.98 ns from the core mean
+       (sign-off ``clocks``), so the sub-tree is still open
    * - S1
      - The strobe that ends slot n comes six core cycles after its last
        sample, while the estimator still has slot n's last pilots to do, and
@@ -133,5 +135,5 @@ each test is kept in the README.
      - The workload run marks the drain of the slot with two figures, and the
        power window of sign-off runs from one to the other; the MBIST run
        likewise marks the March run.
-     - sign-off power and IR drop with the drain window, and a second run with
-       the MBIST window (not run yet)
+     - sign-off power and IR drop with the drain window (0.80% at 87.8 mW)
+       and a second run with the MBIST window (1.20% at 101.3 mW)

@@ -270,8 +270,9 @@ afterwards, each through its own buffer:
   little skew.
 
 The 23 soft-bit registers and the ``soft_clk`` toggle register are placed
-together near the east pads and share one branch of the core tree, so that
-the data pads and the ``soft_clk`` pad see nearly the same clock.
+together near the east pads and must share one branch of the core tree, so
+that the data pads and the ``soft_clk`` pad see nearly the same clock and the
+registers stay within 0.5 ns of the core registers' mean arrival.
 
 Resets
 ------

@@ -9,3 +9,6 @@ place_repaired,global placement,67103,,2506.08 x 2105.46,5.276,53.04,0.10,+0.02,
 global_route_trial,global route,67103,,2506.08 x 2105.46,5.276,53.04,0 (route),,-4.202,,,not routed,global_route_trial.rst
 place_head,global placement,66635,,2506.08 x 2105.46,5.277,53.0,0.10,-0.02,-4.143,-86.865,,not routed,placed_timing_closure.rst
 stitch_first,scan stitching,66635,,2506.08 x 2105.46,5.277,53.04,,,-17.798,-355.093,,not routed,stitch_first.rst
+cts_first,clock tree and hold repair,,,2506.56 x 2105.46,5.277,,,-0.125,-0.125,-0.244,+0.05 (func fresh read),not routed,clock_tree_first.rst
+groute_metal5,global route,,,2506.56 x 2105.46,5.277,,0 (route),-2.80,-2.80,,,not routed,route_first.rst
+route_first,detailed route and GDS,78599,1313123,2506.56 x 2105.46,5.277,56.35,0 (route),-5.897,-5.897,,-0.365,0 router markers; drc not ended,signoff_first.rst
