@@ -69,7 +69,7 @@ each test is kept in the README.
        either direction, the test clock mux fed from the root of the core
        tree, and hold repair with the shift and capture constraints.
      - scan shift simulation of the final netlist (all 16 chains flush);
-       sign-off hold in shift and capture, which misses by 0.34 ns on
+       sign-off hold in shift and capture, which misses by up to 0.36 ns on
        19 to 41 endpoints in the first routed pass
    * - DR7
      - ``rst_n`` rises while ``core_clk`` is stopped, and the sample port

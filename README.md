@@ -16,16 +16,16 @@ passes and what misses is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Layout and sign-off figures come from the routed database of commit
-`0fd4762` (flow scripts unchanged since `9fd367a`), built in `build/` by
-`make gds` and judged by `signoff run` with one `--only` group at a time
-(run records in `runs/`). Bench, coverage and mutant figures come from
+Layout and sign-off figures come from the database that the flow of commit
+`0fd4762` built with `make gds` and `make handoff`, judged by `signoff run`
+with one `--only` group at a time (run records in `runs/`). The stitching and
+global route fixes of `296e40a` came after it and have not been run. Bench, coverage and mutant figures come from
 `make signoff-function` at `6079136`; the RTL has not changed since.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -5.90 ns in func and mbist, 225 of 21,975 endpoints (long routed nets that no repair after routing has buffered) | sign-off `slack` |
-| Hold, every mode, every corner | >= 0 | -0.34 ns, 19 to 41 endpoints a mode and corner | sign-off `slack` |
+| Hold, every mode, every corner | >= 0 | -0.36 ns (typical), -0.33 ns (fast), 19 to 41 endpoints a mode and corner | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles (Update-DR to done seen) | bench `mbist` |
 | Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 53,320 logic cells (110,610 with synthesis buffers); 78,599 standard cells routed | `runs/lane_count.rst`, `make check-layout` |
@@ -68,7 +68,7 @@ Open:
   and was dropped from the stage, so nothing has repaired the routed wires.
   The next pass needs repair on the routed database (an ECO stage) and a BIST
   data register in each collar.
-- Hold misses by 0.34 ns on 19 to 41 endpoints in every mode (worst from the
+- Hold misses by up to 0.36 ns on 19 to 41 endpoints in every mode (worst from the
   input writer to the south sample bus), because setup repair and routing
   came after the hold repair.
 - Electrical: slew up to 14.9 ns at `A_BIST_EN` (the BIST mode register's 16
