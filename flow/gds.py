@@ -109,7 +109,7 @@ def stream(def_file, top_name):
         if not path.is_file():
             stop(f"missing input {path}")
 
-    # Read the DEF with every LEF named by its full path
+    # Read the DEF with every LEF named by its full path, and leave each cell empty for its GDS
     # LEF paths in the .lyt count from the DEF's folder, and a LEF that is not found only costs the vias a warning.
     tech = db.Technology()
     tech.load(str(PLATFORM / "sg13g2.lyt"))

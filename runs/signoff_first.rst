@@ -56,7 +56,16 @@ Results
    * - electrical
      - fail
      - slew up to 14.9 ns, pad outside pins at 10 pF
-   * - routing, macros, grid, rtl, drc, lvs
+   * - macros, grid
+     - pass
+     -
+   * - routing
+     - fail
+     - 3 supply shorts at the northwest pad-ring corner; no router marker, no open
+   * - rtl
+     - fail
+     - 1,725 of 9,873 registers differ or are unmatched (merged and renamed in synthesis)
+   * - drc, lvs
      - not ended when this record was written
      -
 

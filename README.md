@@ -36,7 +36,7 @@ global route fixes of `296e40a` came after it and have not been run. Bench, cove
 | Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed, no signal above TopMetal1 | `runs/route_first.rst` |
 | Bench runs on the RTL | all pass | 11 of 11 | sign-off `bench` |
 | Bench runs on the synthesized and the final netlist, random and all-ones starts | all pass | 22 of 22 | sign-off `gatesim` |
-| Final netlist against the synthesized one | equal | proved, with test_mode = 0 | sign-off `equiv` |
+| Final netlist against the synthesized one, and against the RTL | equal | equal to the synthesized netlist (proved, test_mode = 0); against the RTL 1,725 of 9,873 registers differ or go unmatched | sign-off `equiv`, `rtl` |
 | Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
 | Line and branch coverage | 90% | 98.3% lines, 95.8% branches | sign-off `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | sign-off `mutants` |
@@ -45,8 +45,8 @@ global route fixes of `296e40a` came after it and have not been run. Bench, cove
 | Scan wire share | under 5% | 4.48% (208,962 of 4,664,213 um; the scan enable's tree not counted) | `make check-layout` |
 | Hold buffers | under 8% of cell area | 2,405 buffers, 3.02% | `make check-layout` |
 | Port register skew | 3% of the period or 500 ps (with macros) | sign-off: 0.98 ns at slow on the soft-bit registers against the core mean; own figure, spread within a port: 0.021 ns sample port, 0.198 ns soft-bit port, 0.733 ns JTAG | sign-off `clocks`, `make check-layout` |
-| Routing, antennas, placement | clean | ROUTING_RESULT | sign-off `routing`, `antenna`, `placement` |
-| DRC, LVS | clean | DRC_RESULT | sign-off `drc`, `lvs` |
+| Routing, antennas, placement, macros, grid | clean | router markers 0, no opens; 3 supply shorts at the northwest pad-ring corner; antennas, placement, macros and grid pass | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
+| DRC, LVS | clean | started on the final GDS, not ended when the figures were taken | sign-off `drc`, `lvs` |
 
 ## Status
 
@@ -88,9 +88,15 @@ Open:
   140 markers over the banks after 15 passes (`runs/route_first.rst`).
 - Fill covers a band along the west side of the keep-out on Activ to Metal2,
   because the 800 um density windows need it. The keep-out is otherwise empty.
-- Not finished in this pass: `drc`, `lvs` and the RTL comparison (`rtl`)
-  were started on the final GDS and netlist but had not ended when these
-  figures were taken. `make signoff` has not been run from a clean checkout.
+- Routing: three supply shorts at the northwest pad-ring corner, where the
+  corner cell's rings meet the core ring (TopVia2, TopMetal1, TopMetal2).
+- The RTL comparison (`rtl`) matches 1,725 of 9,873 registers wrongly or not
+  at all, while the final netlist is proved equal to the synthesized one and
+  every bench run passes on both netlists. Synthesis merges and renames
+  registers; keeping their names (or listing them under `[[retimed]]`) is
+  the next step.
+- Not finished in this pass: `drc` and `lvs` were started on the final GDS
+  but had not ended when these figures were taken. `make signoff` has not been run from a clean checkout.
   The congestion map is not drawn, because the router's heat map exists only
   in the session that routed.
 - RTL freeze is not declared. The runs call for three RTL changes first: a
