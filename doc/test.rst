@@ -86,8 +86,10 @@ Memory BIST
 -----------
 
 All macros have 512 words, and one address sequence serves all twelve. The
-data bit is copied to all bits of the word. Each collar compares the whole
-word it reads with the expected bit and keeps a sticky fail bit.
+data bit is copied to all bits of the word. Each collar registers the BIST
+port once in front of its macro, and an operation reaches the macro one cycle
+after the sequencer presents it. The collar compares the whole word it reads
+with the expected bit and keeps a sticky fail bit.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +141,10 @@ Running the BIST
    the BIST has overwritten the banks and has stopped the datapath.
 
 ``core_clk`` must run at its functional rate with ``test_mode`` low. The run
-takes 5,127 ``core_clk`` cycles from the cycle in which the BIST enable is set
+takes 5,128 ``core_clk`` cycles from the cycle in which the BIST enable is set
 to ``done``. The start request crosses into ``core_clk`` in three cycles, or
 four when the first synchronizer stage resolves late. The total from
-Update-DR to ``done`` is therefore 5,130 or 5,131 cycles (44.5 us), as
+Update-DR to ``done`` is therefore 5,131 or 5,132 cycles (44.5 us), as
 measured by the unit testbench.
 
 .. list-table:: Run timeline in ``core_clk`` cycles after the BIST enable is set
@@ -153,17 +155,20 @@ measured by the unit testbench.
    * - 0
      - ``bist_active`` rises, ``bist_clear`` pulses for one cycle
    * - 2
-     - ``bist_mode`` rises (cycles 0 to 2 have no operation)
+     - ``bist_mode`` rises (cycles 0 to 3 have no operation at the macros)
    * - 3 to 5,122
-     - 5,120 operations, one a cycle
-   * - 5,124
-     - ``bist_mode`` falls (cycles 5,123 and 5,124 have no operation)
+     - 5,120 operations on the BIST port, one a cycle
+   * - 4 to 5,123
+     - the same operations at the macros
    * - 5,125
+     - ``bist_mode`` falls (cycles 5,124 and 5,125 have no operation at the
+       macros)
+   * - 5,126
      - last compare lands in the collars
-   * - 5,127
+   * - 5,128
      - ``done`` set, ``bist_active`` falls
 
-A collar must update its fail bit at most three cycles after the cycle in
+A collar must update its fail bit at most four cycles after the cycle in
 which the read is presented on the BIST port. ``bist_active`` tells the
 datapath that the BIST owns the macros. It leads ``bist_mode`` by two cycles,
 to give the datapath time to stop before ``A_BIST_EN`` changes, as the SRAM
@@ -175,7 +180,8 @@ Stopping a run
 ``jtag_trst_n`` low, or Test-Logic-Reset reached with TMS, stops a run. The
 reset reaches ``core_clk`` through a synchronizer. The BIST enable is cleared
 three cycles after the TAP reset (four when the synchronizer resolves late),
-and ``bist_mode`` falls one cycle later, after a cycle with no operation.
+and ``bist_mode`` falls two cycles later, after a cycle with no operation at
+the macros.
 ``done`` stays 0, and once you load MBIST again the register reads 0000. To
 stop a run with ``jtag_trst_n`` alone, hold it low for at least 20 ns, or keep
 TMS high so that the TAP stays in Test-Logic-Reset.

@@ -28,6 +28,12 @@ module bank_collar (
 );
 
     logic        enable;
+    logic        port_enable;
+    logic        port_write;
+    logic [8:0]  port_addr;
+    logic        port_data;
+    logic        port_check;
+    logic        port_expect;
     logic        read_pending;
     logic        check_delayed;
     logic        expect_delayed;
@@ -55,6 +61,27 @@ module bank_collar (
     // Spread the one-hot sample position over the bit mask
     assign write_mask = {{16{write_position[3]}}, {16{write_position[2]}}, {16{write_position[1]}}, {16{write_position[0]}}};
 
+    // Register the BIST port beside the macro. The sequencer's nets then have a
+    // whole cycle to cross the core, and the compare strobe and expected value
+    // take the same stage to stay in line with the read.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_enable <= 1'b0;
+            port_write <= 1'b0;
+            port_addr <= 9'd0;
+            port_data <= 1'b0;
+            port_check <= 1'b0;
+            port_expect <= 1'b0;
+        end else begin
+            port_enable <= bist_enable;
+            port_write <= bist_write;
+            port_addr <= bist_addr;
+            port_data <= bist_data;
+            port_check <= bist_check;
+            port_expect <= bist_expect;
+        end
+    end
+
     sram_bank u_sram (
         .clk         (clk),
         .enable      (enable),
@@ -64,10 +91,10 @@ module bank_collar (
         .write_mask  (write_mask),
         .read_data   (sram_data),
         .bist_mode   (bist_mode),
-        .bist_enable (bist_enable),
-        .bist_write  (bist_write),
-        .bist_addr   (bist_addr),
-        .bist_data   ({64{bist_data}})
+        .bist_enable (port_enable),
+        .bist_write  (port_write),
+        .bist_addr   (port_addr),
+        .bist_data   ({64{port_data}})
     );
 
     // Clock the read register only in cycles that bring data
@@ -93,8 +120,8 @@ module bank_collar (
             check_aligned <= 1'b0;
             expect_aligned <= 1'b0;
         end else begin
-            check_delayed <= bist_check;
-            expect_delayed <= bist_expect;
+            check_delayed <= port_check;
+            expect_delayed <= port_expect;
             check_aligned <= check_delayed;
             expect_aligned <= expect_delayed;
         end

@@ -32,10 +32,10 @@ module mbist_sequencer (
     // Mark the end after the six March C- elements
     localparam logic [2:0] END_ELEMENT = 3'd6;
 
-    // Set done two cycles after the collars' last compare, which lands three
+    // Set done two cycles after the collars' last compare, which lands four
     // cycles after its read, so that done cannot overtake a fail bit on its
     // way to the TAP.
-    localparam logic [1:0] SETTLE_LAST = 2'd2;
+    localparam logic [1:0] SETTLE_LAST = 2'd3;
 
     logic [1:0] arm_count;
     logic       armed;
@@ -95,8 +95,8 @@ module mbist_sequencer (
         end
     end
 
-    // Gate the sequencer outside a run
-    assign clock_enable = start || (phase != IDLE);
+    // Gate the sequencer outside a run, and keep the clock after an abort until bist_mode falls
+    assign clock_enable = start || (phase != IDLE) || bist_mode;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -161,8 +161,10 @@ module mbist_sequencer (
         end
     end
 
-    // Register the BIST port. bist_mode keeps its value for the one ABORT
-    // cycle, so that it does not change next to an operation.
+    // Register the BIST port. The collars register it once more in front of
+    // the macros, so bist_mode stays high for the cycle after LEAVE, and keeps
+    // its value for the ABORT cycle and the one after it. It then never
+    // changes next to an operation at the macros.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_mode <= 1'b0;
@@ -174,8 +176,8 @@ module mbist_sequencer (
             bist_data <= 1'b0;
             bist_expect <= 1'b0;
         end else begin
-            if (phase_next != ABORT) begin
-                bist_mode <= (phase_next == ENTER) || (phase_next == MARCH) || (phase_next == LEAVE);
+            if ((phase_next != ABORT) && (phase != ABORT)) begin
+                bist_mode <= (phase_next == ENTER) || (phase_next == MARCH) || (phase_next == LEAVE) || (phase == LEAVE);
             end
             bist_enable <= issue;
             bist_write <= issue && write_op;

@@ -33,6 +33,12 @@ module bist_collar_model #(
     reg [WIDTH-1:0] sram_out;
     reg [WIDTH-1:0] read_register;
     reg [WIDTH-1:0] stored;
+    reg             port_enable = 1'b0;
+    reg             port_write = 1'b0;
+    reg [8:0]       port_addr = 9'd0;
+    reg             port_data = 1'b0;
+    reg             port_check = 1'b0;
+    reg             port_expect = 1'b0;
     reg             check_delay1 = 1'b0;
     reg             check_delay2 = 1'b0;
     reg             expect_delay1 = 1'b0;
@@ -49,22 +55,33 @@ module bist_collar_model #(
         end
     end
 
+    // Register the port in front of the macro, as the collars do
+    always @(posedge clk) begin
+        port_enable <= bist_enable;
+        port_write <= bist_write;
+        port_addr <= bist_addr;
+        port_data <= bist_data;
+        port_check <= bist_check;
+        port_expect <= bist_expect;
+    end
+
     // Apply the stuck cell to a written word
-    always @(*) begin
-        stored = {WIDTH{bist_data}};
-        if (stuck_on && (bist_addr == stuck_address)) begin
+    // Evaluate it at time 0 as well, because the port registers can keep their initial value.
+    always_comb begin
+        stored = {WIDTH{port_data}};
+        if (stuck_on && (port_addr == stuck_address)) begin
             stored[stuck_bit] = stuck_value;
         end
     end
 
     // Run the macro with a one-cycle read through the BIST port
     always @(posedge clk) begin
-        if (bist_mode && bist_enable) begin
-            if (bist_write) begin
-                memory[bist_addr] <= stored;
+        if (bist_mode && port_enable) begin
+            if (port_write) begin
+                memory[port_addr] <= stored;
                 writes = writes + 1;
             end else begin
-                sram_out <= memory[bist_addr];
+                sram_out <= memory[port_addr];
                 reads = reads + 1;
             end
         end
@@ -72,8 +89,8 @@ module bist_collar_model #(
 
     // Line the check up with the read register and compare
     always @(posedge clk) begin
-        check_delay1 <= bist_check;
-        expect_delay1 <= bist_expect;
+        check_delay1 <= port_check;
+        expect_delay1 <= port_expect;
         check_delay2 <= check_delay1;
         expect_delay2 <= expect_delay1;
         read_register <= sram_out;
@@ -87,18 +104,18 @@ module bist_collar_model #(
         end
     end
 
-    // Flag what the SRAM datasheet forbids
+    // Flag what the SRAM datasheet forbids at the macro pins
     always @(posedge clk) begin
-        if ((bist_mode !== mode_last) && (bist_enable || enable_last)) begin
+        if ((bist_mode !== mode_last) && (port_enable || enable_last)) begin
             protocol_errors = protocol_errors + 1;
             $display("  collar %m: A_BIST_EN changed next to an operation at %0t", $time);
         end
-        if (bist_enable && !bist_mode) begin
+        if (port_enable && !bist_mode) begin
             protocol_errors = protocol_errors + 1;
             $display("  collar %m: BIST operation with A_BIST_EN low at %0t", $time);
         end
         mode_last = bist_mode;
-        enable_last = bist_enable;
+        enable_last = port_enable;
     end
 
 endmodule

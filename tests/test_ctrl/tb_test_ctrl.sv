@@ -372,12 +372,12 @@ module tb_test_ctrl;
         check(clear_pulses == clears_before + 1, $sformatf("%0d bist_clear pulses in one run", clear_pulses - clears_before));
         check(active_rises == rises_before + 1, $sformatf("%0d BIST enable rises in one run", active_rises - rises_before));
         check(operation_index == OPERATIONS, $sformatf("%0d operations, expected %0d", operation_index, OPERATIONS));
-        check(last_compare() < done_time, "done set before the last compare landed");
+        check(done_time - last_compare() > 3.0 * CORE_HALF, "done set less than two cycles after the last compare landed");
         check(!bist_active && !bist_mode, "BIST still active after done");
         measured_run = done_cycle - active_rise_cycle;
         $display("  Update-DR to BIST enable %0d cycles, BIST enable to done %0d cycles, Update-DR to done %0d cycles",
                  active_rise_cycle - start_cycle, measured_run, done_cycle - start_cycle);
-        check(measured_run == 5127, $sformatf("run of %0d cycles, expected 5127", measured_run));
+        check(measured_run == 5128, $sformatf("run of %0d cycles, expected 5128", measured_run));
         check((active_rise_cycle - start_cycle >= 3) && (active_rise_cycle - start_cycle <= 4), "start took more than two synchronizer stages and one cycle");
         wait_cycles(20);
         read_status(status);
@@ -435,7 +435,7 @@ module tb_test_ctrl;
         $display("  TAP reset to BIST enable low %0d cycles, to bist_mode low %0d cycles, last operation %0d cycles",
                  active_fall_cycle - reset_cycle, mode_fall_cycle - reset_cycle, last_operation_cycle - reset_cycle);
         check(active_fall_cycle - reset_cycle <= 4, "BIST enable not cleared within four cycles");
-        check(mode_fall_cycle == active_fall_cycle + 1, "bist_mode did not fall one cycle after the BIST enable");
+        check(mode_fall_cycle == active_fall_cycle + 2, "bist_mode did not fall two cycles after the BIST enable");
         check(last_operation_cycle - reset_cycle <= 3, "operations after the TAP reset reached the core");
         check(!bist_mode && !bist_enable && !done, "BIST port not idle after the TAP reset");
         operations_after = operation_index;
