@@ -49,7 +49,11 @@ set south_outer_y $core_y0
 set south_inner_y [snap_y [expr {$core_y0 + $macro_height + $channel}]]
 set north_outer_y [snap_y [expr {$core_y1 - $macro_height}]]
 set north_middle_y [snap_y [expr {$north_outer_y - $channel - $macro_height}]]
+# N1 and N2 stand back to back with wells on both facing edges. N1 keeps the PWell width between wells of different
+# nets below N2, and leaves the row grid when the row below would give less.
 set north_inner_y [snap_y [expr {$north_middle_y - $macro_height}]]
+set well_limit [expr {round(($north_middle_y - $macro_height - $macro_well_gap) * $dbu) / double($dbu)}]
+set north_inner_y [expr {min($north_inner_y, $well_limit)}]
 set band_height [expr {$north_inner_y - ($south_inner_y + $macro_height)}]
 puts [format "Macros: central band %.1f um high" $band_height]
 if {$band_height < 4 * $macro_halo} {

@@ -18,7 +18,10 @@ set ring_gap 120.0
 set grid_ring_width 10.0
 set grid_ring_spacing 4.0
 set grid_ring_offset 8.0
-set pad_strap_width 60.0
+set pad_strap_width 28.0
+set pad_strap_min_width 8.0
+set pad_strap_space 5.0
+set pad_rail_inset 7.5
 set pad_vdd_rail {141.5 156.5}
 set pad_vss_rail {160.0 178.0}
 
@@ -26,6 +29,7 @@ set pad_vss_rail {160.0 178.0}
 set sram_bank RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_pilot RM_IHPSG13_1P_512x32_c2_bm_bist
 set macro_halo 40.0
+set macro_well_gap 1.8
 set channel_cell_rows 4
 set channel_nets 150
 set channel_layers {Metal3 Metal5}
