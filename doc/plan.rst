@@ -254,7 +254,7 @@ Clock trees
 ~~~~~~~~~~~
 
 The core, sample and TCK trees are built separately, with clusters of at most
-eight sinks because the kit's fanout limit of 8 applies to clock nets too. Two
+eight sinks because the kit's fanout limit of 8 applies to clock nets too. Three
 kinds of load are taken off the core tree before it is built and hung on it
 afterwards, each through its own buffer:
 
@@ -268,11 +268,26 @@ afterwards, each through its own buffer:
   test mode the sample registers are clocked together with the core registers
   and the chains' crossings and the capture paths between the two trees see
   little skew.
+* The 22 soft-bit port registers and the ``soft_clk`` toggle register stand in
+  a column beside the east pads. They are cut by height into three leaves of at
+  most eight registers, fed by one driver, and delay cells ahead of the driver
+  bring them to the mean arrival of the core registers. The data pads and the
+  ``soft_clk`` pad then see one clock, and the port registers must stay within
+  0.5 ns of that mean at every corner. Left on the core tree, they sat on its
+  ungated branches, about 0.8 ns ahead of the mean.
 
-The 23 soft-bit registers and the ``soft_clk`` toggle register are placed
-together near the east pads and must share one branch of the core tree, so
-that the data pads and the ``soft_clk`` pad see nearly the same clock and the
-registers stay within 0.5 ns of the core registers' mean arrival.
+Every register clock pin must see at most 150 ps of slew at the typical
+corner. The tree builder leaves some sinks of widely spread gated clocks on its
+branch buffers, with up to 1.3 mm of wire, so after the tree is built each
+group of sinks more than 80 um from its driver, and each sink still above
+100 ps at the slow corner with placement estimates, gets a buffer of its own.
+The estimate is held below the limit because routed clock wires read about a
+fifth slower. The nets behind the taps are left as they are, because their
+arrival is tuned, and the soft-bit leaves read up to 130 ps at the slow corner.
+
+The tree builder balances the gated branches against the ungated ones only
+coarsely, so register latencies spread over about 1.8 ns at the slow corner
+and hold repair covers the difference.
 
 Resets
 ------

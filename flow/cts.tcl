@@ -34,6 +34,22 @@ foreach inst [$block getInsts] {
 set mux_core_input [$clock_mux findITerm A1]
 $mux_core_input disconnect
 
+# Take the soft-bit registers off the core tree
+# The port registers and the soft_clk toggle register get a sub-tree of their own, so that the data pads and the soft_clk pad see one clock. On the core tree they sat on the ungated branches, about 0.8 ns ahead of the core registers' mean.
+set soft_ports [get_ports {soft_clk soft_data[*] soft_tag[*] soft_valid soft_last}]
+set soft_iterms {}
+foreach cell [get_fanin -to $soft_ports -startpoints_only -only_cells] {
+    set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {[$iterm getNet] ne $core_root} {
+        stage_error "[get_full_name $cell]/CLK is not on core_clk_core"
+    }
+    $iterm disconnect
+    lappend soft_iterms $iterm
+}
+if {[llength $soft_iterms] != [llength $soft_ports]} {
+    stage_error "[llength $soft_iterms] registers drive the [llength $soft_ports] soft-bit ports"
+}
+
 # Build the trees
 # The kit's fanout limit of 8 binds clock nets too, so clusters hold at most 8 sinks.
 repair_clock_inverters
@@ -42,6 +58,92 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
     -root_buf $cts_root_buffer -buf_list $cts_buffers -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Centre of a pin in database units
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# True for a cell of the tree itself: buffer, delay cell, clock gate or mux
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Split the tree nets whose far sinks see too much slew
+# Sinks of a gated clock can lie far apart, so the tree builder leaves some of them on its branch buffers with up to 1.3 mm of wire. Each far group of sinks, and each sink that is still slow, gets a buffer of its own at its centre. Buffers and clock gates stay on their net, so that no branch gains a stage, and tap nets are left alone because their arrival is tuned.
+proc split_slow_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set radius [expr {round($::clock_leaf_radius * $dbu)}]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [regexp {^clock_(tap|leaf)_} [$net getName]]} continue
+        set driver NULL
+        set slow 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal] || [drives_clock [$iterm getInst]]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set over [expr {$pin ne "" && [get_property $pin slew_max] > $::clock_slew_limit}]
+            if {$over} { set slow 1 }
+            lappend loads [list $iterm $over]
+        }
+        if {!$slow || $driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
+        lassign [pin_center $driver] dx dy
+        set far {}
+        foreach load $loads {
+            lassign $load iterm over
+            lassign [pin_center $iterm] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance > $radius || $over} { lappend far [list $distance $x $y $iterm] }
+        }
+        if {![llength $far]} continue
+        set far [lsort -integer -decreasing -index 0 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] distance sx sy
+            set ranked [lsort -integer -index 0 [lmap entry $far { list [expr {abs([lindex $entry 1] - $sx) + abs([lindex $entry 2] - $sy)}] $entry }]]
+            set group {}
+            set rest {}
+            foreach item $ranked {
+                lassign $item distance entry
+                if {$distance <= $radius && [llength $group] < $::cts_cluster_size} {
+                    lappend group [lindex $entry 3]
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far [lsort -integer -decreasing -index 0 $rest]
+            set name clock_leaf_[incr ::leaf_count]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_leaf_buffer] $name]
+            set leaf [odb::dbNet_create $block ${name}_x]
+            $leaf setSigType CLOCK
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf
+            set xs [lmap iterm $group { lindex [pin_center $iterm] 0 }]
+            set ys [lmap iterm $group { lindex [pin_center $iterm] 1 }]
+            $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $buffer setPlacementStatus PLACED
+        }
+        incr split
+    }
+    return $split
+}
+set leaf_count 0
+puts "Tree: [split_slow_nets] nets split for slew"
+estimate_parasitics -placement
+sta::delays_invalid
 
 # Mean arrival at the core registers
 proc mean_arrival {pins} {
@@ -90,16 +192,18 @@ proc tap_net {target x y} {
     return [lindex $best 1]
 }
 
-# Hang a load on the tree through its own buffer
-proc hang_load {name iterms} {
+# Hang loads on the tree through their own buffer, placed at their centre
+proc hang_load {name iterms {master ""}} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tap_buffer] clock_tap_$name]
+    if {$master eq ""} { set master $::clock_tap_buffer }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_tap_$name]
     set net [odb::dbNet_create $block clock_tap_${name}_x]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach iterm $iterms { $iterm connect $net }
-    set pin_box [[lindex $iterms 0] getBBox]
-    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set xs [lmap iterm $iterms { lindex [pin_center $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [pin_center $iterm] 1 }]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $buffer setPlacementStatus PLACED
     return $buffer
 }
@@ -123,9 +227,39 @@ proc add_delay {buffer master} {
 }
 set delay_count 0
 
-proc load_arrival {buffer} {
-    set load [get_pins -of_objects [get_nets [[[$buffer findITerm X] getNet] getName]] -filter "direction == input"]
-    return [get_property [lindex $load 0] arrival_max_rise]
+# Shorten the delay ahead of a tap buffer by one step
+# The last delay cell becomes a buffer, or a buffer in the delay chain is taken out.
+proc shorten_delay {buffer} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set delay [$driver getInst]
+    if {![string match "[$buffer getName]_delay*" [$delay getName]]} { return 0 }
+    if {[[$delay getMaster] getName] eq $::clock_delay_cell} {
+        $delay swapMaster [[ord::get_db] findMaster $::clock_tap_buffer]
+        return 1
+    }
+    set tap [[$delay findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $tap
+    return 1
+}
+
+# Mean arrival at the sinks of a tap's last buffers
+proc load_arrival {ends} {
+    set arrivals {}
+    foreach buffer $ends {
+        foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm X] getNet] getName]] -filter "direction == input"] {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # Clock the SRAMs early
@@ -135,7 +269,8 @@ set sram_target [expr {$core_latency - $sram_clock_lead}]
 foreach entry $early_loads {
     lassign $entry name iterms
     set label [regsub -all {[^A-Za-z0-9]+} [regsub {^u_core\.u_banks\.} $name {}] _]
-    lappend taps [list $name [hang_load $label $iterms] $sram_target]
+    set buffer [hang_load $label $iterms]
+    lappend taps [list $name $buffer $sram_target $sram_target [list $buffer]]
 }
 
 # Balance the sample tree in test mode
@@ -143,35 +278,65 @@ foreach entry $early_loads {
 set sample_depth [expr {[mean_arrival $sample_pins] - [get_property [get_pins u_core.u_sample_clock_mux.u_cell/A0] arrival_max_rise]}]
 set mux_target [expr {$core_latency - $sample_depth}]
 puts [format "Tree: sample tree depth %.3f ns, test mux input due at %.3f ns" $sample_depth $mux_target]
-lappend taps [list u_core.u_sample_clock_mux.u_cell [hang_load sample_test_mux [list $mux_core_input]] $mux_target]
+set buffer [hang_load sample_test_mux [list $mux_core_input]]
+lappend taps [list u_core.u_sample_clock_mux.u_cell $buffer $mux_target $mux_target [list $buffer]]
+
+# Clock the soft-bit registers at the core mean
+# The registers stand in a column beside the east pads, so they are cut by height into leaves of at most eight, and one driver feeds the leaves. The driver's tap leaves room for the leaf stage as well. The target is the mean as measured in each round, because the taps load the tree and move it.
+set soft_order [lsort -integer -index 0 [lmap iterm $soft_iterms { list [lindex [pin_center $iterm] 1] $iterm }]]
+set soft_count [llength $soft_order]
+set soft_leaves {}
+set soft_leaf_count [expr {($soft_count + $cts_cluster_size - 1) / $cts_cluster_size}]
+for {set leaf 0} {$leaf < $soft_leaf_count} {incr leaf} {
+    set group [lrange $soft_order [expr {$leaf * $soft_count / $soft_leaf_count}] [expr {($leaf + 1) * $soft_count / $soft_leaf_count - 1}]]
+    lappend soft_leaves [hang_load soft_leaf_$leaf [lmap entry $group { lindex $entry 1 }] $clock_leaf_buffer]
+}
+set buffer [hang_load soft_bits [lmap leaf $soft_leaves { $leaf findITerm A }] $clock_leaf_buffer]
+lappend taps [list soft_bits $buffer mean [expr {$core_latency - $clock_tap_reserve}] $soft_leaves]
 
 # Pick the taps
-# Each load is taken from the nearest tree net that leaves room for its wire and buffer, then delay cells are added ahead of the buffer until it arrives within the tolerance.
+# Each load is taken from the nearest tree net that leaves room for its wire and buffer, then delay cells are added ahead of the buffer until it arrives within the tolerance. Delays are timed afresh in each round, because the incremental update after these edits left the soft-bit registers' arrival unchanged.
 foreach entry $taps {
-    lassign $entry name buffer target
+    lassign $entry name buffer target reach
     lassign [$buffer getLocation] x y
-    [$buffer findITerm A] connect [tap_net $target $x $y]
+    [$buffer findITerm A] connect [tap_net $reach $x $y]
 }
 for {set round 1} {$round <= $clock_tap_rounds} {incr round} {
     estimate_parasitics -placement
+    set split [split_slow_nets]
+    if {$split} { estimate_parasitics -placement }
+    sta::delays_invalid
     set late 0
+    set shortened 0
     set early 0
+    set mean_latency [mean_arrival $core_pins]
+    set errors {}
     foreach entry $taps {
-        lassign $entry name buffer target
-        set error [expr {[load_arrival $buffer] - $target}]
-        if {$error > $clock_tap_tolerance} { incr late }
+        lassign $entry name buffer target reach ends
+        if {$target eq "mean"} { set target $mean_latency }
+        lappend errors [expr {[load_arrival $ends] - $target}]
+    }
+    foreach entry $taps error $errors {
+        set buffer [lindex $entry 1]
+        if {$error > $clock_tap_tolerance} {
+            incr late
+            incr shortened [shorten_delay $buffer]
+        }
         if {$error < -$clock_tap_tolerance} {
             incr early
             add_delay $buffer [expr {$error < -$clock_delay_step ? $clock_delay_cell : $clock_tap_buffer}]
         }
     }
-    puts "Tree: tap round $round, $early early and $late late"
-    if {!$early} break
+    puts [format "Tree: tap round %d, %d early and %d late, %d nets split for slew, mean latency %.3f ns" $round $early $late $split $mean_latency]
+    if {!$early && !$shortened} break
 }
 estimate_parasitics -placement
+sta::delays_invalid
+set mean_latency [mean_arrival $core_pins]
 foreach entry $taps {
-    lassign $entry name buffer target
-    puts [format "Tree: %s clock at %.3f ns for %.3f ns" $name [load_arrival $buffer] $target]
+    lassign $entry name buffer target reach ends
+    if {$target eq "mean"} { set target $mean_latency }
+    puts [format "Tree: %s clock at %.3f ns for %.3f ns" $name [load_arrival $ends] $target]
 }
 
 # Legalize the tree

@@ -10,10 +10,14 @@ set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_lead 0.8
 set clock_tap_buffer sg13g2_buf_4
 set clock_tap_reserve 0.5
-set clock_tap_rounds 8
+set clock_tap_rounds 12
 set clock_tap_tolerance 0.08
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_delay_step 0.4
+set clock_leaf_buffer sg13g2_buf_8
+set clock_leaf_radius 80
+# Clock pins are held to 100 ps at the slow corner with placement estimates, because routed clock wires read about a fifth slower and sign-off allows 150 ps at typical.
+set clock_slew_limit 0.10
 
 # Timing repair
 set setup_margin 0.05
