@@ -44,7 +44,7 @@ export FAST_LIBS := $(platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 
-SYNTH_KEY := $(call key,$(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS) $(RTL_FILES))
+SYNTH_KEY := $(call key,$(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl,$(DONT_USE_CELLS) $(RTL_FILES))
 FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/keepout.tcl $(SDC_FILES),$(SYNTH_KEY) $(SLOW_LIBS) $(FAST_LIBS))
 SCAN_KEY := $(call key,flow/scan.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call key,flow/pdn.tcl,$(SCAN_KEY))
@@ -62,7 +62,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute finish gds flow check-floorplan signoff-early layout-picture
+.PHONY: synth floorplan scan pdn place stitch cts groute droute finish gds flow check-floorplan signoff-early layout-picture congestion-map
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -158,6 +158,12 @@ check-floorplan: stitch
 
 layout-picture: place
 	LAYOUT_ODB=$(FLOW_BUILD)/5_place.odb LAYOUT_PNG=$(FLOW_BUILD)/5_place.png $(OPENROAD) flow/layout_picture.tcl
+
+# Congestion map of the global route, drawn under an offscreen GUI because the router's heat map needs one
+congestion-map: groute
+	BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -gui -threads $(NUM_CORES) flow/congestion_map.tcl 2>&1 | tee $(LOGS)/8_congestion.log
+	grep -q '^congestion_map: written' $(LOGS)/8_congestion.log
+	$(PYTHON_EXE) flow/congestion_picture.py $(FLOW_BUILD)/8_groute_congestion.csv $(FLOW_BUILD)/8_groute_congestion.png
 
 signoff-early: place
 	signoff run signoff/lipari_demod.toml --early $(FLOW_BUILD)/5_place.odb

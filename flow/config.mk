@@ -9,6 +9,13 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/func.sdc
 
+# Register names
+# Arrays and case tables are mapped to flip-flops before the platform's script runs, and state
+# machines keep their RTL encoding, so every register of the netlist carries its RTL name.
+# The hook also keeps the BIST stage of each memory collar.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
+export SYNTH_ARGS = -nofsm
+
 # Memories
 # Both macros take the kit's own views. The platform's copy of the 512x64 Liberty gives max_capacitance in farads, which reads as zero.
 SRAM_BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
