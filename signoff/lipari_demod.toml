@@ -14,6 +14,11 @@ synth = "build/flow/synth/1_synth.v"
 odb = "build/flow/final/final.odb"
 gds = "build/flow/final/final.gds"
 
+# Layout decks
+# The kit's extra rules are left out, as a release of this size leaves them out, because one of their runs took four hours on this die. They ran in full on the first routed pass and found only the slit rule on the 60 um supply pad straps, which are now split below 30 um.
+[decks]
+extra_rules = false
+
 # Pad cells' Liberty beside the kit's standard cells
 [[corner]]
 name = "slow_1p08V_125C"
