@@ -53,7 +53,8 @@ STITCH_KEY := $(call key,flow/stitch.tcl,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/settings_route.tcl flow/cts.tcl flow/repair.tcl,$(STITCH_KEY))
 GROUTE_KEY := $(call key,flow/groute.tcl,$(CTS_KEY))
 DROUTE_KEY := $(call key,flow/droute.tcl,$(GROUTE_KEY))
-FINISH_KEY := $(call key,flow/finish.tcl,$(DROUTE_KEY))
+ECO_KEY := $(call key,flow/eco.tcl,$(DROUTE_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl,$(ECO_KEY))
 GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
 PYTHON_EXE ?= python3
@@ -62,7 +63,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute finish gds flow check-floorplan signoff-early layout-picture congestion-map
+.PHONY: synth floorplan scan pdn place stitch cts groute droute eco finish gds flow check-floorplan signoff-early layout-picture congestion-map
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -73,6 +74,7 @@ stitch: $(STAMPS)/stitch.$(STITCH_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
 groute: $(STAMPS)/groute.$(GROUTE_KEY)
 droute: $(STAMPS)/droute.$(DROUTE_KEY)
+eco: $(STAMPS)/eco.$(ECO_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 flow: place
@@ -132,7 +134,39 @@ $(STAMPS)/droute.$(DROUTE_KEY): $(STAMPS)/groute.$(GROUTE_KEY) $(call missing,$(
 	$(OPENROAD_ROUTE) flow/droute.tcl 2>&1 | tee $(LOGS)/9_route.log
 	rm -f $(STAMPS)/droute.* && touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
+# Post-route repair, one corner a session: each corner is extracted first, then slew, capacitance, fanout and setup
+# are repaired at the slow corner in func and mbist, and hold at each corner in each mode with hold checks of its own.
+# The changed nets are routed again and the extracted figures read at each corner. A pass that leaves misses is
+# followed by one more. Antenna repair reroutes the whole die's first passes, so it runs once, after the last pass.
+ECO_REPAIR = ECO_STEP=repair INPUT_ODB=9_eco_repair.odb OUTPUT_ODB=9_eco_repair.odb $(OPENROAD_ROUTE) flow/eco.tcl
+ECO_REPORT = ECO_STEP=report MODE=func INPUT_ODB=9_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_BUILD)/9_eco.odb)
+	cp $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_eco_repair.odb
+	for pass in 1 2; do \
+	    for corner in slow typ fast; do \
+	        ECO_STEP=extract MODE=func CORNER=$$corner INPUT_ODB=9_eco_repair.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$${pass}_extract_$$corner.log || exit 1; \
+	    done; \
+	    MODE=func CHECK=max CORNER=slow $(ECO_REPAIR) 2>&1 | tee $(LOGS)/9_eco_$${pass}_setup_func.log || exit 1; \
+	    MODE=mbist CHECK=max CORNER=slow $(ECO_REPAIR) 2>&1 | tee $(LOGS)/9_eco_$${pass}_setup_mbist.log || exit 1; \
+	    for mode in func shift capture; do \
+	        for corner in slow typ fast; do \
+	            MODE=$$mode CHECK=min CORNER=$$corner $(ECO_REPAIR) 2>&1 | tee $(LOGS)/9_eco_$${pass}_hold_$${mode}_$$corner.log || exit 1; \
+	        done; \
+	    done; \
+	    ECO_STEP=route MODE=func CORNER=slow INPUT_ODB=9_eco_repair.odb OUTPUT_ODB=9_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$${pass}_route.log || exit 1; \
+	    for corner in slow typ fast; do \
+	        CORNER=$$corner $(ECO_REPORT) 2>&1 | tee $(LOGS)/9_eco_$${pass}_report_$$corner.log || exit 1; \
+	    done; \
+	    grep -h '^ECO final.*endpoints failing' $(LOGS)/9_eco_$${pass}_report_*.log | grep -qv ' 0 endpoints failing' || break; \
+	    cp $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco_repair.odb; \
+	done
+	ECO_STEP=antenna MODE=func CORNER=slow INPUT_ODB=9_eco.odb OUTPUT_ODB=9_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_antenna.log
+	for corner in slow typ fast; do \
+	    CORNER=$$corner $(ECO_REPORT) 2>&1 | tee $(LOGS)/9_eco_report_$$corner.log || exit 1; \
+	done
+	rm -f $(STAMPS)/eco.* && touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
 	rm -f $(STAMPS)/finish.* && touch $@
 

@@ -361,12 +361,12 @@ aspect ratio of 1.19:
 
    * - Item
      - Value
-   * - standard cells, scan included (first synthesis)
-     - 1.069 mm2
+   * - standard cells, scan included (synthesis at RTL freeze)
+     - 1.082 mm2
    * - ten 512x64 banks and two 512x32 pilot macros
      - 1.660 mm2
-   * - core (first synthesis)
-     - 2,502 x 2,102 um, 5.26 mm2
+   * - core
+     - 2,508.48 x 2,109.24 um, 5.291 mm2
    * - keep-out, a fifth of the core width
      - 500 um square in the northeast corner
 
@@ -383,17 +383,18 @@ the row height (3.78 um) upward.
      - Across
      - Upward
    * - core
-     - 2,506.56 um
-     - 2,105.46 um
+     - 2,508.48 um
+     - 2,109.24 um
    * - margin on each side
      - 440.16 um
      - 442.26 um
    * - die
-     - 3,386.88 um
-     - 2,989.98 um
+     - 3,388.80 um
+     - 2,993.76 um
 
-The core is 5.277 mm2 and the die 10.13 mm2. The core follows the synthesized
-area, so these figures hold for the netlist that the RTL freeze fixes.
+The core is 5.291 mm2 and the die 10.145 mm2. The core follows the synthesized
+area, and these figures come from the netlist of the frozen RTL (RTL freeze
+below).
 
 The keep-out has a placement blockage and a routing blockage on Metal1 to
 TopMetal1, so only the TopMetal1 and TopMetal2 straps of the grid cross it.
@@ -472,3 +473,13 @@ cycle on each side, as the SRAM datasheet requires. The BIST enable is a
 core-domain register cleared by ``rst_n``. A synchronized Update-DR with the
 start bit sets it, and the end of the run or a TAP reset clears it, so a TAP
 that powers up in an unknown state can never take the banks from the datapath.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``44f9bb8``, which added the BIST port register in
+each memory collar. The die area above comes from the netlist of that RTL.
+From here on, an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and its commit names that reason. A change that
+alters the synthesized area by more than the repair allowance also calls for
+the core to be sized again.
