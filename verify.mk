@@ -32,16 +32,11 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 # Full sign-off
-# Every step runs even when one before it fails, and the target fails at the end if any did.
+# The layout is built first, then the checks run side by side. Each one runs even when another fails, and the
+# target fails at the end if any did.
 signoff:
-	status=0; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) signoff-full || status=1; \
-	$(MAKE) signoff-ir-mbist || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) check-layout || status=1; \
-	exit $$status
+	$(MAKE) gds
+	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist scan-shift xcheck check-layout
 
 signoff-full: finish gds
 	$(SIGNOFF) -j 8 --out build/signoff/full
