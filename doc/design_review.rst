@@ -94,9 +94,10 @@ each test is kept in the README.
      - medium
      - The registers are clustered at the middle of the east pads and fed by
        a sub-tree of one driver and three leaves.
-     - sign-off electrical and timing checks of the soft-bit port; in the
-       first routed pass the registers sit 0.98 ns from the core mean
-       (sign-off ``clocks``), so the sub-tree is still open
+     - sign-off electrical and timing checks of the soft-bit port; the
+       first routed pass found the registers 0.98 ns from the core mean, and
+       the second pass, with the sub-tree built and balanced to the mean,
+       passes the port skew check (sign-off ``clocks``)
    * - S1
      - The strobe that ends slot n comes six core cycles after its last
        sample, while the estimator still has slot n's last pilots to do, and
