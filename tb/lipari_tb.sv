@@ -6,6 +6,7 @@ module lipari_tb;
     localparam realtime TCK_PERIOD = 50.0ns;
     localparam int DRAIN_LIMIT = 23040;
     localparam int MBIST_LIMIT = 5200;
+    localparam int MARCH_OPERATIONS = 10 * 512;
     localparam logic [31:0] IDCODE = 32'h1A5D_0001;
     localparam logic [21:0] STROBE = 22'h20_0000;
 
@@ -368,6 +369,8 @@ module lipari_tb;
             fail($sformatf("MBIST not done %0d cycles after the start", elapsed));
         else if (elapsed >= MBIST_LIMIT)
             fail($sformatf("MBIST done after %0d core cycles, limit %0d", elapsed, MBIST_LIMIT));
+        else if (elapsed < MARCH_OPERATIONS)
+            fail($sformatf("MBIST done after %0d core cycles, before the %0d operations of March C-", elapsed, MARCH_OPERATIONS));
         mbist_read(16'h0002, "after the run");
         mbist_read(16'h0002, "again after the run");
 
