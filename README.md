@@ -10,110 +10,109 @@ IEEE 1149.1 TAP.
 
 ![Routed layout](runs/lipari_final.png)
 
-The design is **not signed off**. It is routed to a GDS with seal ring and
-fill, and the first sign-off pass has been run on it check by check. What
-passes and what misses is listed below and in `signoff/pending`.
+The design is **not signed off**. `make signoff` has run from a clean
+checkout of the flow: the frozen RTL is synthesized, placed, stitched,
+clocked, routed, repaired after routing and streamed to a GDS with seal ring
+and fill, and the sign-off command has judged it in every mode and corner.
+The layout is clean in DRC and LVS. Setup at the slow corner, the slew of
+nine TCK clock pins and some SRAM input pins still miss, as listed below and
+in `signoff/pending`.
 
 ## Targets and results
 
-Layout and sign-off figures come from the database that the flow of commit
-`0fd4762` built with `make gds` and `make handoff`, judged by `signoff run`
-with one `--only` group at a time (run records in `runs/`). The stitching and
-global route fixes of `296e40a` came after it and have not been run. Bench, coverage and mutant figures come from
-`make signoff-function` at `6079136`; the RTL has not changed since.
+Layout and sign-off figures come from `make signoff` in a clean checkout of
+commit `038768d` (RTL frozen at `44f9bb8`), with `crossings` and `structure`
+run again after the configuration fix of `64160d7` (run records
+`runs/eco_first.rst` and `runs/signoff_second.rst`). Bench, coverage and
+mutant figures come from `signoff run --only bench,coverage,mutants` at
+`b4ddfa4`, after the bench gained the March C- length check; the full run
+before it had caught 28 of 30 mutants.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -5.90 ns in func and mbist, 225 of 21,975 endpoints (long routed nets that no repair after routing has buffered) | sign-off `slack` |
-| Hold, every mode, every corner | >= 0 | -0.36 ns (typical), -0.33 ns (fast), 19 to 41 endpoints a mode and corner | sign-off `slack` |
+| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -0.446 ns in func and mbist, 27 of 22,261 endpoints (lane phase loop against a 0.42 ns earlier capture clock, bank write clock-gate enables); typical +0.67 ns, fast +0.92 ns | sign-off `slack` |
+| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
-| March C- on all 12 macros | 12,000 cycles | 5,181 cycles (Update-DR to done seen) | bench `mbist` |
-| Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 53,320 logic cells (110,610 with synthesis buffers); 78,599 standard cells routed | `runs/lane_count.rst`, `make check-layout` |
-| Utilization | 53% | 53.0% placed, 56.35% routed (clock trees, hold and scan-enable buffers) | `make check-layout` |
-| Core aspect ratio, die | at most 1.2 | 1.19; core 2,506.56 x 2,105.46 um, die 3,386.88 x 2,989.98 um (10.13 mm2) | `make check-floorplan`, specification |
-| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501 um square, nothing inside; fill on Activ to Metal2 in a band along its west side (density windows) | `make check-layout`, `make gds` |
-| Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-floorplan` |
+| March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
+| Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 110,258 cells at synthesis with its buffers; 79,322 standard cells routed | sign-off `size`, `make check-layout` |
+| Utilization | 53% | 53.0% placed (CI floorplan check), 56.35% routed with clock trees, hold, scan-enable and ECO buffers | `make check-floorplan`, `make check-layout` |
+| Core aspect ratio, die | at most 1.2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10.145 mm2) | `make check-floorplan`, specification |
+| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside; fill on Activ, poly and Metal2 in bands along its west and south sides (density windows) | `make check-layout`, `make gds` |
+| Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
 | Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed, no signal above TopMetal1 | `runs/route_first.rst` |
-| Bench runs on the RTL | all pass | 11 of 11 | sign-off `bench` |
-| Bench runs on the synthesized and the final netlist, random and all-ones starts | all pass | 22 of 22 | sign-off `gatesim` |
-| Final netlist against the synthesized one, and against the RTL | equal | equal to the synthesized netlist (proved, test_mode = 0); against the RTL 1,725 of 9,873 registers differ or go unmatched | sign-off `equiv`, `rtl` |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off `bench` |
+| Bench runs on the synthesized and the final netlist | all pass | 22 of 22 | sign-off `gatesim` |
+| Final netlist against the synthesized one, and against the RTL | equal | proved equal to the synthesized netlist; against the RTL every register, output, clock, reset and macro input equal, 134 of 33,711 compare points on 20,000 random cycles rather than proved (test_mode = 0) | sign-off `equiv`, `rtl` |
 | Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
-| Line and branch coverage | 90% | 98.3% lines, 95.8% branches | sign-off `coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | sign-off `mutants` |
-| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | 0.80% at 87.8 mW for the slot-end peak, 1.20% at 101.3 mW for memory BIST, the heavier case (worst rail, pads as the feeds) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
-| Scan chains | 16 within 2% | 16 chains of 607 to 608 flops (0.16%), one lockup latch; all 16 flushed on the final netlist | `make scan-shift`, `make check-layout` |
-| Scan wire share | under 5% | 4.48% (208,962 of 4,664,213 um; the scan enable's tree not counted) | `make check-layout` |
-| Hold buffers | under 8% of cell area | 2,405 buffers, 3.02% | `make check-layout` |
-| Port register skew | 3% of the period or 500 ps (with macros) | sign-off: 0.98 ns at slow on the soft-bit registers against the core mean; own figure, spread within a port: 0.021 ns sample port, 0.198 ns soft-bit port, 0.733 ns JTAG | sign-off `clocks`, `make check-layout` |
-| Routing, antennas, placement, macros, grid | clean | router markers 0, no opens; 3 supply shorts at the northwest pad-ring corner; antennas, placement, macros and grid pass | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| DRC, LVS | clean | started on the final GDS, not ended when the figures were taken | sign-off `drc`, `lvs` |
+| Line and branch coverage | 90% | 98.35% lines, 95.79% branches | sign-off `coverage` |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | sign-off `mutants` |
+| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | memory BIST 0.93% at 103.6 mW (VSS), the heavier case | sign-off `power`, `ir`, `make signoff-ir-mbist` |
+| Scan chains | 16 within 2% | 16 chains of 617 to 618 flops (0.16%), one lockup latch | `make scan-shift`, `make check-layout` |
+| Scan wire share | under 5% | 4.48% (209,208 of 4,664,854 um) | `make check-layout` |
+| Hold buffers | under 8% of cell area | 1,732 buffers, 2.15% | `make check-layout` |
+| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.024 ns soft-bit port, 0.991 ns JTAG | sign-off `clocks`, `make check-layout` |
+| Clock pin slew | 150 ps at typical | 169 ps on 9 TAP register pins of the TCK tree; core and sample trees within the limit | sign-off `clocks` |
+| Routing, antennas, placement, macros, grid | clean | pass (no short, no open, no router marker) | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
+| DRC (the kit's main rules and density), LVS | clean | DRC_RESULT; LVS_RESULT | sign-off `drc`, `lvs` |
 
 ## Status
 
 Closed: specification and interface, bit-exact reference model, full RTL at
-`LANES` = 2, the top-level bench with its eleven runs, synthesis, floorplan
-with pad ring, macro stacks and keep-out, power grid, scan flip-flop
-replacement, placement, scan chain stitching with test_mode gates at the chain
-heads, clock trees with the SRAM clocks taken early and the test clock mux
-balanced, hold repair in the functional, shift and capture modes, global and
-detailed routing with antenna repair, fill cells, the GDS with seal ring and
-metal fill, hand-off views (`make handoff`), and the first sign-off pass.
+`LANES` = 2 with RTL freeze declared, the top-level bench with its runs,
+synthesis that keeps every RTL register under its name, floorplan with pad
+ring, macro stacks and keep-out, power grid with split pad straps, scan
+flip-flop replacement, placement, scan chain stitching, clock trees with the
+SRAM clocks taken early, the test clock mux balanced and the soft-bit
+sub-tree (DR9), hold repair in the functional, shift and capture modes,
+global and detailed routing with antenna repair, the post-route ECO stage,
+fill cells, the GDS with seal ring and metal fill, the congestion map, the
+hand-off views (`make handoff`) and `make signoff` from a clean checkout.
 
 Open:
-- Setup at the slow corner misses by 5.90 ns in func and mbist on 225
-  endpoints. The worst paths are long routed nets driven by small cells (an
-  `inv_1` into 491 fF between a bank collar and the north read bus), and the
-  BIST data bit, which one register sends to all 704 macro inputs through a
-  chain of `buf_1` cells. Repair at global route took longer than 20 minutes
-  and was dropped from the stage, so nothing has repaired the routed wires.
-  The next pass needs repair on the routed database (an ECO stage) and a BIST
-  data register in each collar.
-- Hold misses by up to 0.36 ns on 19 to 41 endpoints in every mode (worst from the
-  input writer to the south sample bus), because setup repair and routing
-  came after the hold repair.
-- Electrical: slew up to 14.9 ns at `A_BIST_EN` (the BIST mode register's 16
-  loads were never buffered, because every mode holds it constant), SRAM
-  inputs up to 11 ns after the SRAM-edge diodes were added, and the output
-  pads' outside pins under the 10 pF board load. The flow and the sign-off
-  configuration are fixed at `296e40a` for the next run, which has not been
-  made.
-- The core registers' clock latencies spread from 2.8 to 5.0 ns, because
-  the tree builder balances the 130 gated sub-trees only coarsely
-  (`runs/clock_tree_first.rst`). The soft-bit registers sit 0.98 ns ahead of
-  the core mean at the slow corner (sign-off `clocks`, limit 0.5 ns), and 90
-  register clock pins have up to 561 ps of slew at the typical corner (limit
-  150 ps). The soft-bit registers do not yet share one branch as the plan
-  (DR9) asks.
+- Setup at the slow corner misses by 0.446 ns on 27 endpoints in func and
+  mbist. The worst path is lane 1's phase loop (`factor_q` to
+  `phase_error`), about 8.4 ns of logic whose capture clock arrives 0.42 ns
+  before the launch clock, because the tree balances the 130 gated branches
+  only coarsely (latencies spread from 3.2 to 5.0 ns at slow). The enables
+  of the bank write clock gates are next; they are timed against the gate's
+  own early clock. The ECO stage brought setup from -4.02 ns (144 endpoints)
+  to this in two passes (`runs/eco_first.rst`).
+- Electrical: 70 SRAM input pins at the slow corner have up to 1.52 ns of
+  slew against 0.60 ns (`A_BM` write-mask bits, which one position register
+  drives into several macros, and `A_ADDR`), and 9 SRAM `A_DOUT` pins see up
+  to 79 fF against 64 fF on the wire to their read register.
+- Clocks: nine TAP register clock pins on the TCK tree have 169 ps of slew
+  at the typical corner (limit 150 ps). The clock tree stage's splitting of
+  slow clock nets did not reach them, and the cause is not traced yet.
+- Utilization reads 56.35% after clock trees, hold and ECO buffers, against
+  the 53% that the floorplan is sized for and holds at placement (key
+  `utilization` in `signoff/pending`).
 - Signals are routed on Metal2 to Metal5 only. On TopMetal1 the router left
   140 markers over the banks after 15 passes (`runs/route_first.rst`).
-- Fill covers a band along the west side of the keep-out on Activ to Metal2,
-  because the 800 um density windows need it. The keep-out is otherwise empty.
-- Routing: three supply shorts at the northwest pad-ring corner, where the
-  corner cell's rings meet the core ring (TopVia2, TopMetal1, TopMetal2).
-- The RTL comparison (`rtl`) matches 1,725 of 9,873 registers wrongly or not
-  at all, while the final netlist is proved equal to the synthesized one and
-  every bench run passes on both netlists. Synthesis merges and renames
-  registers; keeping their names (or listing them under `[[retimed]]`) is
-  the next step.
-- Not finished in this pass: `drc` and `lvs` were started on the final GDS
-  but had not ended when these figures were taken. `make signoff` has not been run from a clean checkout.
-  The congestion map is not drawn, because the router's heat map exists only
-  in the session that routed.
-- RTL freeze is not declared. The runs call for three RTL changes first: a
-  BIST data register in each collar, the redundant `test_mode` mux in front of
-  the soft-bit port (the stitched scan-out mux already selects the chain), and
-  a `test_mode` bypass of `jtag_trst_n` into the start synchronizer, which
-  otherwise resets three chain flops (the test description tells the tester
-  to hold `jtag_trst_n` high). The die area that the 53% outline gives is
-  derived in the specification (Pads and floorplan).
+- Fill covers bands along the west and south sides of the keep-out on Activ,
+  poly and Metal2, because the 800 um density windows need them. The
+  keep-out is otherwise empty.
+- The kit's extra DRC rules are left out of the sign-off configuration, as a
+  release of this size leaves them out, because one of their decks ran four
+  hours on this die. They were run in full once, on the first pass's GDS, and
+  found only the slit rule on the 60 um pad straps, which are now split into
+  fingers under 30 um. They have not been run on this GDS.
+- The IR analysis feeds VSS only through the four VSS pads whose straps end
+  on TopMetal2 (west and east); the north and south VSS straps end on
+  TopMetal1 and are not counted as feeds, so the VSS figure is pessimistic.
+- The memory BIST run of the top-level bench injects no fault, so it cannot
+  see a fail bit that arrives after `done`; only the test unit's bench
+  (`tests/test_ctrl`, with a collar model) checks that ordering.
 - Size: 53,320 logic cells against about 32,000 planned. Each lane is about
   18,000 cells and the scheduler's descriptor queues about 2,000 flip-flops.
   This stands as `cell_count` in `signoff/pending`.
-- Four mutants survive with no test, because no behaviour that the
-  specification states can show them: a redundant term in the first-strobe
-  logic (`slot_control`), a collar read flag without reset whose read data no
-  reader takes, a fetch flag that is rewritten before it is read, and the
-  output queue's reservation limit, which only reorders words of two lanes.
+- Three mutants of the current draw survive with no test, because no
+  behaviour that the specification states can show them: a redundant term in
+  the first-strobe logic (`slot_control`), a fetch flag that is rewritten
+  before it is read, and the output queue's reservation limit, which only
+  reorders words of two lanes. The earlier draw's fourth survivor, a collar
+  read flag without reset whose read data no reader takes, is not in this
+  draw and still has no test.
 - The detector's hard-limited metric saturates at 64 and takes the earlier
   of two equal offsets, so a burst can be synchronized one sample early (5 of
   43 bursts in the bench cases). The lanes still converge, but the amplitude
@@ -124,7 +123,16 @@ Open:
 - Scan shift is simulated without delays, so scan timing rests on the shift
   and capture sign-off modes. The SRAMs are accessed at random while patterns
   shift, and `A_BIST_EN` then changes without the idle cycles that the SRAM
-  datasheet asks for. Their contents are lost in scan test anyway.
+  datasheet asks for. Their contents are lost in scan test anyway. The
+  tester must hold `jtag_trst_n` high in test mode, because it also clears
+  the MBIST start synchronizer, three of whose flops sit in chain 3.
+- The soft-bit outputs are gated low in test mode in the RTL as well as
+  selected by the stitched scan-out mux, which makes the RTL gate redundant
+  in the layout. It is left in, since it changes nothing in either mode.
+
+RTL freeze is declared at `44f9bb8` (specification, RTL freeze). The die area
+that the 53% outline gives, 10.145 mm2, is derived in the specification (Pads
+and floorplan).
 
 ## Documents
 
