@@ -13,4 +13,4 @@ cts_first,clock tree and hold repair,,,2506.56 x 2105.46,5.277,,,-0.125,-0.125,-
 groute_metal5,global route,,,2506.56 x 2105.46,5.277,,0 (route),-2.80,-2.80,,,not routed,route_first.rst
 route_first,detailed route and GDS,78599,1313123,2506.56 x 2105.46,5.277,56.35,0 (route),-5.897,-5.897,,-0.365,0 router markers; drc not ended,signoff_first.rst
 route_second,detailed route,,,2508.48 x 2109.24,5.291,,0 (route),-4.015,-4.015,-78.856,-0.167,0 (kit main rules and density),eco_first.rst
-eco_second,post-route ECO and GDS,79322,1321066,2508.48 x 2109.24,5.291,56.35,0 (route),-0.446,-0.446,-7.465,met,DRC_CSV,signoff_second.rst
+eco_second,post-route ECO and GDS,79322,1321066,2508.48 x 2109.24,5.291,56.35,0 (route),-0.446,-0.446,-7.465,met,0 (kit main rules and density),signoff_second.rst

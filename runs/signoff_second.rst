@@ -65,29 +65,29 @@ Results
        1.52 ns), 9 ``A_DOUT`` pins over in capacitance (79 fF)
    * - routing
      - 3 supply shorts
-     - ROUTING_RESULT
+     - pass: no short, no open, no router marker
    * - rtl
      - 1,725 of 9,873 registers differ or unmatched
-     - RTL_RESULT
+     - pass: every register partnered; 134 of 33,711 compare points on random cycles rather than proved
    * - drc (main rules and density)
      - 1,020 markers (NW.b1, TV2.b, TM1.b, TM2.b, Slt.c with the extra rules)
-     - DRC_RESULT
+     - pass: 0 markers (996 bond pad markers inside the kit's pad cells not counted, extra rules not run)
    * - lvs
      - 1 short (VDD with VSS at the northwest pad-ring corner)
-     - LVS_RESULT
+     - pass: 25 of 25 items
    * - crossings
      - pass
      - pass on the rerun (the full run found ``write_binary[2]`` unlisted)
    * - power, ir
      - slot-end 0.80% at 87.8 mW, memory BIST 1.20% at 101.3 mW
-     - SLOTEND_RESULT, memory BIST 0.93% at 103.6 mW (VSS)
+     - slot-end 0.70% at 90.7 mW (VSS), memory BIST 0.93% at 103.6 mW (VSS)
    * - gatesim, equiv, structure, placement, macros, grid, antenna,
        parasitics, corners, sdc, constrained, exceptions
      - pass
      - pass
    * - bench, coverage, mutants
      - pass
-     - bench 16 of 16, coverage 98.35% lines and 95.79% branches, MUTANTS_RESULT
+     - bench 16 of 16, coverage 98.35% lines and 95.79% branches, mutants 28 of 30 and 18 of 20 (29 of 30 once the bench checked the March C- length)
 
 The memory BIST case stays the heavier one for IR drop. Its worst point moved
 to VSS, because the analysis feeds VSS only from the four pads whose straps

@@ -34,7 +34,7 @@ before it had caught 28 of 30 mutants.
 | Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
-| Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 110,258 cells at synthesis with its buffers; 79,322 standard cells routed | sign-off `size`, `make check-layout` |
+| Cells | about 32,000 (sign-off ceiling 64,000 logic cells x 1.5) | 53,136 logic cells (110,222 with synthesis buffers); 79,322 standard cells routed | sign-off `size`, `make check-layout` |
 | Utilization | 53% | 53.0% placed (CI floorplan check), 56.35% routed with clock trees, hold, scan-enable and ECO buffers | `make check-floorplan`, `make check-layout` |
 | Core aspect ratio, die | at most 1.2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10.145 mm2) | `make check-floorplan`, specification |
 | Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside; fill on Activ, poly and Metal2 in bands along its west and south sides (density windows) | `make check-layout`, `make gds` |
@@ -46,14 +46,14 @@ before it had caught 28 of 30 mutants.
 | Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
 | Line and branch coverage | 90% | 98.35% lines, 95.79% branches | sign-off `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | sign-off `mutants` |
-| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | memory BIST 0.93% at 103.6 mW (VSS), the heavier case | sign-off `power`, `ir`, `make signoff-ir-mbist` |
+| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | slot-end peak 0.70% at 90.7 mW, memory BIST 0.93% at 103.6 mW, the heavier case (both worst on VSS) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
 | Scan chains | 16 within 2% | 16 chains of 617 to 618 flops (0.16%), one lockup latch | `make scan-shift`, `make check-layout` |
 | Scan wire share | under 5% | 4.48% (209,208 of 4,664,854 um) | `make check-layout` |
 | Hold buffers | under 8% of cell area | 1,732 buffers, 2.15% | `make check-layout` |
 | Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.024 ns soft-bit port, 0.991 ns JTAG | sign-off `clocks`, `make check-layout` |
 | Clock pin slew | 150 ps at typical | 169 ps on 9 TAP register pins of the TCK tree; core and sample trees within the limit | sign-off `clocks` |
 | Routing, antennas, placement, macros, grid | clean | pass (no short, no open, no router marker) | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| DRC (the kit's main rules and density), LVS | clean | DRC_RESULT; LVS_RESULT | sign-off `drc`, `lvs` |
+| DRC (the kit's main rules and density), LVS | clean | DRC passes with 0 markers (the kit's bond pad markers inside its pad cells not counted, extra rules not run); LVS passes (25 of 25 items) | sign-off `drc`, `lvs` |
 
 ## Status
 
@@ -103,7 +103,7 @@ Open:
 - The memory BIST run of the top-level bench injects no fault, so it cannot
   see a fail bit that arrives after `done`; only the test unit's bench
   (`tests/test_ctrl`, with a collar model) checks that ordering.
-- Size: 53,320 logic cells against about 32,000 planned. Each lane is about
+- Size: 53,136 logic cells against about 32,000 planned. Each lane is about
   18,000 cells and the scheduler's descriptor queues about 2,000 flip-flops.
   This stands as `cell_count` in `signoff/pending`.
 - Three mutants of the current draw survive with no test, because no
