@@ -21,12 +21,14 @@ in `signoff/pending`.
 ## Targets and results
 
 Layout and sign-off figures come from `make signoff` in a clean checkout of
-commit `038768d` (RTL frozen at `44f9bb8`), with `crossings` and `structure`
-run again after the configuration fix of `64160d7` (run records
-`runs/eco_first.rst` and `runs/signoff_second.rst`). Bench, coverage and
-mutant figures come from `signoff run --only bench,coverage,mutants` at
-`b4ddfa4`, after the bench gained the March C- length check; the full run
-before it had caught 28 of 30 mutants.
+commit `038768d` (RTL frozen at `44f9bb8`), which rebuilt the layout from
+synthesis and ran every check. The sign-off command then ran once more in
+full with `--record` on that layout at commit `d31d901`, after the crossing
+list fix of `64160d7` and the bench's March C- length check of `b4ddfa4`. It
+gave SIGNOFF OPEN with 26 checks passed and `slack`, `clocks` and
+`electrical` open, each with its row in `signoff/pending`; its figures are in
+`runs/signoff.csv` (run records `runs/eco_first.rst` and
+`runs/signoff_second.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
