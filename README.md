@@ -169,7 +169,9 @@ and `signoff run --early` on the placed database.
 | `make bench` | runs the top-level bench locally (`tb/run.sh`) |
 | `make units` | runs the unit benches under `tests/` |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `finish` | the physical flow, one database per stage in `build/flow/` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `finish` | the physical flow, one database per stage in `build/flow/` |
+| `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`) |
+| `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of every mode in `build/flow/handoff/` |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
