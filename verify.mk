@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/lipari_demod.toml
 
-.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout
+.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout layout-render
 
 # Test command of CI
 ci: signoff-function units xcheck check-floorplan signoff-size signoff-early
@@ -36,7 +36,7 @@ xcheck:
 # target fails at the end if any did.
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist scan-shift xcheck check-layout
+	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist scan-shift xcheck check-layout clock-tree-report congestion-map layout-render
 
 signoff-full: finish gds
 	$(SIGNOFF) -j 8 --out build/signoff/full
@@ -53,3 +53,7 @@ scan-shift: handoff
 check-layout: finish
 	LAYOUT_ODB=$(FLOW_BUILD)/final/final.odb PLACED_ODB=$(FLOW_BUILD)/6_stitch.odb LAYOUT_LOGS=$(LOGS) LAYOUT_WORK=$(FLOW_BUILD)/check_layout \
 	    $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(FLOW_BUILD)/check_layout.log
+
+# Render of the final GDS as it is, with cells, macros, pads and routing
+layout-render: gds
+	$(PYTHON_EXE) scripts/layout_render.py $(FLOW_BUILD)/final/final.gds $(FLOW_BUILD)/final/lipari_layout.png 1400

@@ -44,10 +44,23 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Repair, with the nets that every mode holds constant included
+# A_BIST_EN is bist_mode and not test_mode: each mode's constraints make it a constant, so repair would skip it, although it switches when a BIST run starts and ends (4.1 ns of slew at the bank macros at global route in the third pass). Repair runs with those constants lifted, then the mode's constants are set again.
+set bist_mode_pins [get_pins -hierarchical {*u_mbist_sequencer.bist_mode*/Q}]
+if {![llength $bist_mode_pins]} { error "groute: the BIST mode register is not found" }
+proc repair_design_all_modes {} {
+    global bist_mode_pins
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis $bist_mode_pins
+    repair_design
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 $bist_mode_pins
+}
+
 # Repair the nets that the diodes load
 # Each diode adds input capacitance to a net that placement repair had sized without it, and the SRAM inputs allow only 1 ns of slew.
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 global_connect
 detailed_placement
 check_placement -verbose
@@ -55,6 +68,25 @@ check_placement -verbose
 # Route
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/8_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_tns -digits 3
+
+# Repair with the global route's parasitics
+# The nets that cross the macro rows detour round them, so placement estimates miss their load: a collar register's input net read 0.40 pF and 1.96 ns of slew at global route in the third pass. Slew and capacitance are repaired first, then setup, and the moved cells' nets are routed again.
+repair_design_all_modes
+global_route -start_incremental
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/8_groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_wns -digits 3
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes $groute_repair_passes
+global_route -start_incremental
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/8_groute_congestion_repair.rpt
+check_placement -verbose
 estimate_parasitics -global_routing
 report_wns -digits 3
 report_tns -digits 3

@@ -17,6 +17,13 @@ report_worst_slack -$check -digits 3
 # Repair
 # Setup is repaired at the slow corner and hold at the fast one. Buffers of earlier runs stay, because each run sees one mode alone.
 if {$check eq "max"} {
+    # Slew and capacitance first
+    # The gate copies of the tree stage join their enable nets, so one small gate can drive enables 1.7 mm apart (5.3 ns of slew on the slot queue's gates in the third pass).
+    repair_design
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 3
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 200
     global_connect
     detailed_placement

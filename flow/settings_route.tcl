@@ -33,6 +33,8 @@ set setup_margin 0.05
 set hold_margin 0.05
 set hold_buffer_percent 10
 set rebuffer_chain_limit 0
+# Setup repair passes at global route, where each pass is slow
+set groute_repair_passes 50
 
 # Routing
 # Metal1 carries the cells' pins and rails, so routes start on Metal2 and reach Metal1 only at pins.
