@@ -17,3 +17,6 @@ eco_second,post-route ECO and GDS,79322,1321066,2508.48 x 2109.24,5.291,56.35,0 
 balance_third_b,global route,75165,1334348,2508.48 x 2109.24,5.291,53.4,0 (route),-3.005,-3.005,-488.014,-0.004 (shift; repair estimate),not routed,clock_tree_balance.rst
 balance_third_c,global route,75923,1340696,2508.48 x 2109.24,5.291,53.5,0 (route),-1.928,-1.928,-355.680,+0.044 (func; repair estimate),not routed,clock_tree_balance.rst
 r3_topmetal1,global route (trial),75923,,2508.48 x 2109.24,5.291,53.5,0 (route),-6.088,-6.088,-301.457,,not routed,clock_tree_balance.rst
+groute_repair_d,global route with repair,80771,,2508.48 x 2109.24,5.291,,0 (route),-0.890,-0.890,-42.930,,not routed,global_route_repair.rst
+groute_repair_e,global route with repair,80689,,2508.48 x 2109.24,5.291,,0 (route),-0.894,-0.894,-42.814,,not routed,global_route_repair.rst
+groute_repair_f,global route with repair,80827,,2508.48 x 2109.24,5.291,,0 (route),-0.902,-0.902,-42.353,,not routed,global_route_repair.rst
