@@ -287,6 +287,7 @@ proc register_arrivals {} {
 proc balance_tree {roots} {
     set arrivals [register_arrivals]
     set target [lindex $arrivals [expr {int($::clock_balance_quantile * ([llength $arrivals] - 1))}]]
+    set ::balance_target $target
     for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
         set before $::balance_count
         foreach root $roots {
@@ -302,6 +303,67 @@ proc balance_tree {roots} {
 }
 set balance_count 0
 balance_tree $core_roots
+
+# Lift the early registers of a leaf
+# Balancing adds delay only ahead of a tree cell, so a register that shares its leaf net with late ones stays early (the core skew of the third pass, 0.479 ns, came from a few such registers). The registers that arrive well ahead of the target move to a buffer of their own on the same net, with delay cells ahead of it for the rest of the shortfall.
+proc lift_early_sinks {} {
+    set block [ord::get_db_block]
+    set floor [expr {$::balance_target - $::clock_lift_margin}]
+    set lifted 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match clock_tap_* [$net getName]]} continue
+        set early {}
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[drives_clock $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne "core_clk"} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival < $floor} {
+                lappend early $iterm
+                lappend arrivals $arrival
+            }
+        }
+        if {![llength $early]} continue
+        set shortfall [expr {$::balance_target - $::clock_balance_tolerance - [tcl::mathfunc::max {*}$arrivals] - $::clock_buffer_step}]
+        foreach iterm $early { $iterm disconnect }
+        set buffer [hang_lift $net $early]
+        set added 0.0
+        while {$shortfall - $added > $::clock_delay_step} {
+            add_delay $buffer $::clock_delay_cell
+            set added [expr {$added + $::clock_delay_step}]
+        }
+        incr lifted [llength $early]
+        incr buffers
+    }
+    estimate_parasitics -placement
+    sta::delays_invalid
+    set arrivals [register_arrivals]
+    puts [format "Tree: %d early registers lifted behind %d buffers, registers %.3f to %.3f ns" $lifted $buffers [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# A buffer on a tree net for some of its sinks, at their centre
+proc hang_lift {net iterms} {
+    set block [ord::get_db_block]
+    set name clock_lift_[incr ::lift_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tap_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_x]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $iterms { $iterm connect $output }
+    set xs [lmap iterm $iterms { lindex [pin_center $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [pin_center $iterm] 1 }]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set lift_count 0
+lift_early_sinks
 
 # Mean arrival at the core registers
 proc mean_arrival {pins} {
@@ -505,6 +567,7 @@ detailed_placement
 estimate_parasitics -placement
 sta::delays_invalid
 balance_tree $core_roots
+lift_early_sinks
 tune_taps
 global_connect
 detailed_placement

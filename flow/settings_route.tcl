@@ -25,6 +25,8 @@ set clock_balance_quantile 0.99
 set clock_balance_tolerance 0.06
 set clock_buffer_step 0.12
 set clock_balance_rounds 6
+# Registers that arrive this far ahead of the balance target are lifted behind a buffer of their own
+set clock_lift_margin 0.20
 # The core registers' skew target at the slow corner is derived in the specification (Clock trees).
 set core_skew_target 0.40
 
