@@ -304,8 +304,12 @@ own sub-tree (3.3 to 4.9 ns at the slow corner before this step). The built
 tree is therefore balanced: walking down from the root, each tree cell gets
 delay cells or a buffer ahead of its input until the latest register below it
 meets the target, the 99th percentile of the register latencies, so that the
-delay sits as high in the tree as it can. The taps are tuned after this, and
-the tree is balanced once more after legalization.
+delay sits as high in the tree as it can. A register that shares its leaf
+with later ones cannot be reached that way, so after each balance the
+registers more than 0.20 ns ahead of the target move to a buffer of their own
+on the same leaf net, with delay cells ahead of it for the rest of the
+shortfall. The taps are tuned after this, and the tree is balanced once more
+after legalization.
 
 The skew target of the core registers follows from the setup budget. A register
 path at the slow corner has 8.42 ns, the period less the 0.26 ns uncertainty.
