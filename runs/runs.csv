@@ -20,3 +20,5 @@ r3_topmetal1,global route (trial),75923,,2508.48 x 2109.24,5.291,53.5,0 (route),
 groute_repair_d,global route with repair,80771,,2508.48 x 2109.24,5.291,,0 (route),-0.890,-0.890,-42.930,,not routed,global_route_repair.rst
 groute_repair_e,global route with repair,80689,,2508.48 x 2109.24,5.291,,0 (route),-0.894,-0.894,-42.814,,not routed,global_route_repair.rst
 groute_repair_f,global route with repair,80827,,2508.48 x 2109.24,5.291,,0 (route),-0.902,-0.902,-42.353,,not routed,global_route_repair.rst
+loop_retime_cts,clock tree and hold repair (trial),,,2508.48 x 2109.24,5.291,,,+0.043,+0.043,0,,not routed,lane_loop_retiming.rst
+loop_retime_groute,global route with repair (trial),,,2508.48 x 2109.24,5.291,,0 (route),-0.911,-0.911,-36.2,,not routed,lane_loop_retiming.rst
