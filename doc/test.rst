@@ -167,18 +167,19 @@ Chains
 All flip-flops of the core and sample domains are mux-D scan flip-flops
 (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2``) on 16 chains. The chains are
 stitched after placement, in placement order, and differ in length by one cell
-at most. In the second sign-off pass they held 617 or 618 flip-flops each
-(chain table below).
+at most. In the release candidate (commit ``81c30e3``) they hold 633 or 634
+flip-flops each (chain table below).
 
-Within a chain the sample-domain flip-flops come ahead of the core-domain
-flip-flops, so a chain passes between the two clock trees at most once, from
-the sample tree to the core tree. A lockup latch (``sg13g2_dllrq_1``) is placed
-at that crossing. Its gate is the clock of the launching flip-flop, and it is
-transparent while that clock is low, so the first core-domain flip-flop
-receives the bit half a cycle after launch and skew of up to half a cycle
-between the trees cannot cause a hold failure. The latch is not a shift stage
-and does not count in the chain length. In the second sign-off pass the only
-lockup latch was ``scan_lockup_1_0``, ahead of position 117 of chain 1.
+Within a chain the flip-flops of one domain come together, so a chain passes
+between the two clock trees at most once. A lockup latch (``sg13g2_dllrq_1``)
+is placed at that crossing. Its gate is the clock of the launching flip-flop,
+and it is transparent while that clock is low, so the first flip-flop of the
+other domain receives the bit half a cycle after launch and skew of up to half
+a cycle between the trees cannot cause a hold failure. The latch is not a
+shift stage and does not count in the chain length. In the release candidate
+the only lockup latch is ``scan_lockup_13_0``, between the 517 core-domain
+flip-flops of chain 13 and its 117 sample-domain flip-flops, ahead of
+position 517.
 
 The scan input of each chain passes through an ``sg13g2_and2_1`` with
 ``test_mode`` at the chain head, which holds the first flip-flop's scan input
