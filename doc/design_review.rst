@@ -172,4 +172,7 @@ each test is kept in the README.
        signals was tried at global route and not adopted.
      - global route of the third pass with and without TopMetal1: TNS -356
        to -301 ns, but the north read bus from -1.93 to -6.09 ns and 216 to
-       334 slew and capacitance lines; the routed effect is not measured yet
+       334 slew and capacitance lines; release 1.0 routed with the collar
+       registers at their pins: setup before the ECO -0.729 ns on 24
+       endpoints (second pass -4.015 ns on 144), detour buffers 73 and 20 in
+       the ECO's two passes (second pass 122 and 43)

@@ -76,10 +76,10 @@ that figure.
      - 103.6 mW
      - 0.93%
 
-These figures are from the second sign-off pass and will be replaced by those
-of the release run. Both worst points are on VSS. The analysis feeds VSS only
-from the pads whose straps end on TopMetal2, on the west and east sides, so
-the VSS figure is pessimistic.
+These figures are from the second sign-off pass. Both worst points are on
+VSS, which the analysis then fed only from the west and east VSS pads, so the
+VSS figure is pessimistic. The straps of every supply pad now reach
+TopMetal2, and the figures of the release run are still to come.
 
 Clocks
 ------
@@ -226,32 +226,33 @@ The receiver must also expect these behaviours of the detector:
 Open items
 ----------
 
-At the time of writing, these items are open in the sign-off:
+These items are open in the sign-off of the second pass. The release
+candidate's flow figures are given beside them; it has not been judged by
+sign-off yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Status
+     - Second pass (sign-off)
+     - Release candidate (flow)
    * - setup at the slow corner
-     - misses by 0.446 ns on 27 endpoints in func and mbist (lane 1's phase
-       loop, bank write clock-gate enables), so 115.2 MHz is not assured at
-       1.08 V and 125 C; the typical and fast corners have 0.67 ns and
-       0.92 ns of slack
+     - misses by 0.446 ns on 27 endpoints in func and mbist, so 115.2 MHz is
+       not assured at 1.08 V and 125 C; the typical and fast corners have
+       0.67 ns and 0.92 ns of slack
+     - misses by 0.009 ns on one endpoint of lane 0's FIR; typical and fast
+       0.72 ns and 0.94 ns
    * - SRAM input pins
-     - 70 pins at the slow corner with up to 1.52 ns of slew against 0.60 ns
-       (``A_BM``, ``A_ADDR``), and 9 ``A_DOUT`` pins with up to 79 fF against
-       64 fF
+     - 70 pins with up to 1.52 ns of slew against 0.60 ns at slow (``A_BM``,
+       ``A_ADDR``), and 9 ``A_DOUT`` pins with up to 79 fF against 64 fF
+     - a driver per collar beside each macro; not judged yet
    * - TCK clock pins
-     - 9 TAP register clock pins with 169 ps of slew at the typical corner,
-       against 150 ps
-   * - utilization
-     - 56.35% of the core after clock trees, hold, scan-enable and ECO
-       buffers, against the 53% that the floorplan is sized for
-   * - cell count
-     - 53,136 logic cells against about 32,000 planned
+     - 9 TAP register clock pins with 169 ps of slew at typical, against
+       150 ps
+     - the net is split; not judged yet
    * - DRC extra rules
-     - the kit's extra rules have not been run on the current GDS
+     - not run on the GDS
+     - not run on the GDS
 
 Hand-off views
 --------------

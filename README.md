@@ -8,22 +8,38 @@ lanes and returns 4-bit max-log LLRs on a forwarded-clock soft-bit port. The
 core runs at 115.2 MHz, with 78 pads, full scan and memory BIST through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/lipari_final.png)
+![Routed layout of the second pass](runs/lipari_final.png)
 
-The design is **not signed off**. `make signoff` has run from a clean
-checkout of the flow on the second pass (layout of commit `038768d`): the
-frozen RTL was synthesized, placed, stitched, clocked, routed, repaired after
-routing and streamed to a GDS with seal ring and fill, and the sign-off command
-judged it in every mode and corner. That layout is clean in DRC and LVS, and
-setup at the slow corner, the slew of nine TCK clock pins and some SRAM input
-pins missed, as listed below and in `signoff/pending`. The third pass, which
-fixes those causes in the RTL and the flow, has so far been run to global
-route only (`runs/clock_tree_balance.rst`); its routed figures and sign-off
-are still to come.
+The design is **not signed off**. The release run of 1.0, `make signoff` in a
+clean checkout of commit `81c30e3`, has built the layout from synthesis
+through detailed routing and both passes of the post-route ECO; its antenna
+repair, GDS and sign-off stages had not finished when this README was
+written, so release 1.0 is not made and no tag is set. The sign-off figures
+below are still those of the second pass (layout of `038768d`), and the
+release candidate's figures from the flow's own reports stand beside them.
+
+## Release candidate 1.0
+
+Figures from the stage logs of the release run of `81c30e3`, slow corner and
+func mode unless stated, with the flow's extraction (capacitance times 1.12
+at slow), before the final antenna round and fill (run record
+`runs/release_1_0.rst`).
+
+| Item | Second pass (sign-off) | Release candidate (flow) |
+|---|---|---|
+| Setup at slow, routed | -0.446 ns, 27 endpoints | -0.009 ns, 1 endpoint (lane 0's FIR, `partial_q[21]`); mbist +0.039 ns |
+| Setup at typical and fast | +0.67 ns, +0.92 ns | +0.720 ns, +0.936 ns |
+| Hold, func, shift and capture at three corners | met | met, +0.048 ns at least after the hold repair; func after routing +0.055, +0.026 and +0.011 ns at slow, typical and fast |
+| Setup before the ECO | -4.015 ns, 144 endpoints | -0.729 ns, 24 endpoints |
+| Global route, after repair | -1.601 ns (no repair) | -0.889 ns, TNS -39.2 ns, no overflow |
+| Core register skew, routed and extracted | not measured | 0.700 ns at slow (1st to 99th percentile 0.566 ns), 0.361 ns at fast; target 0.40 ns |
+| Core register skew, tree stage | 1.586 ns | 0.329 ns at slow, 0.268 ns at fast, with placement estimates |
+| Scan chains | 617 to 618 flops | 633 to 634 flops, one lockup latch |
+| Detailed route | 0 markers | 0 markers, three antenna rounds (28, 4, 0 nets) |
 
 ## Targets and results
 
-Layout and sign-off figures come from `make signoff` in a clean checkout of
+The figures in this table come from `make signoff` in a clean checkout of
 commit `038768d` (RTL frozen at `44f9bb8`), which rebuilt the layout from
 synthesis and ran every check. The sign-off command then ran once more in
 full with `--record` on that layout at commit `d31d901`, after the crossing
@@ -31,7 +47,7 @@ list fix of `64160d7` and the bench's March C- length check of `b4ddfa4`. It
 gave SIGNOFF OPEN with 26 checks passed and `slack`, `clocks` and
 `electrical` open, each with its row in `signoff/pending`; its figures are in
 `runs/signoff.csv` (run records `runs/eco_first.rst` and
-`runs/signoff_second.rst`).
+`runs/signoff_second.rst`). Rows that name another run say so.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +57,7 @@ gave SIGNOFF OPEN with 26 checks passed and `slack`, `clocks` and
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
 | Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 53,136 logic cells at RTL freeze, 53,749 with the collar changes of the third pass (sign-off `size` at `dba88ec`, 111,233 with synthesis buffers); 79,322 standard cells routed on the second pass | sign-off `size`, `make check-layout` |
 | Utilization, at global placement before the clock tree | 53% +-1 | 53.5% placed on the third pass (53.0% on the second), 53.82% on the stitched database in CI; 56.35% routed on the second pass, reported and not judged | `make check-floorplan`, `make check-layout` |
-| Core register skew at slow (specification, Clock trees) | 0.40 ns | third pass, tree stage with placement estimates: 0.479 ns (1st to 99th percentile 0.175 ns), 0.326 ns at fast; second pass 1.586 ns | `make clock-tree-report` |
+| Core register skew at slow (specification, Clock trees) | 0.40 ns | release candidate: 0.329 ns at the tree stage with placement estimates, 0.700 ns routed and extracted (0.361 ns at fast); second pass 1.586 ns | `make clock-tree-report`, release run of `81c30e3` |
 | Core aspect ratio, die | at most 1.2, die goal at most 10,145,254 um2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | `make check-floorplan`, specification |
 | Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside; fill on Activ, poly and Metal2 in bands along its west and south sides (density windows) | `make check-layout`, `make gds` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
@@ -51,9 +67,9 @@ gave SIGNOFF OPEN with 26 checks passed and `slack`, `clocks` and
 | Final netlist against the synthesized one, and against the RTL | equal | proved equal to the synthesized netlist; against the RTL every register, output, clock, reset and macro input equal, 134 of 33,711 compare points on 20,000 random cycles rather than proved (test_mode = 0) | sign-off `equiv`, `rtl` |
 | Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
 | Line and branch coverage | 90% | 98.35% lines, 95.79% branches | sign-off `coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 (one equivalent) and 18 of 20 on the third pass's RTL before `dcda297`; the new survivor at `sram_bank.sv:49` is caught by the fault run since `a046b9d` | sign-off `mutants` |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 (one equivalent) and 18 of 20 | sign-off `mutants` in the CI run of `81c30e3` |
 | Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | slot-end peak 0.70% at 90.7 mW, memory BIST 0.93% at 103.6 mW, the heavier case (both worst on VSS) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
-| Scan chains | 16 within 2% | 16 chains of 617 to 618 flops (0.16%), one lockup latch | `make scan-shift`, `make check-layout` |
+| Scan chains | 16 within 2% | 16 chains of 617 to 618 flops (0.16%), one lockup latch; release candidate 633 to 634 | `make scan-shift`, `make check-layout`, stitching report of the release run |
 | Scan wire share | under 5% | 4.48% (209,208 of 4,664,854 um) | `make check-layout` |
 | Hold buffers | under 8% of cell area | 1,732 buffers, 2.15% | `make check-layout` |
 | Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.024 ns soft-bit port, 0.991 ns JTAG | sign-off `clocks`, `make check-layout` |
@@ -64,56 +80,43 @@ gave SIGNOFF OPEN with 26 checks passed and `slack`, `clocks` and
 ## Status
 
 Closed: specification and interface, bit-exact reference model, full RTL at
-`LANES` = 2 with RTL freeze declared, the top-level bench with its runs,
-synthesis that keeps every RTL register under its name, floorplan with pad
-ring, macro stacks and keep-out, power grid with split pad straps, scan
-flip-flop replacement, placement, scan chain stitching, clock trees with the
-SRAM clocks taken early, the test clock mux balanced and the soft-bit
-sub-tree (DR9), hold repair in the functional, shift and capture modes,
-global and detailed routing with antenna repair, the post-route ECO stage,
-fill cells, the GDS with seal ring and metal fill, the congestion map, the
-hand-off views (`make handoff`) and `make signoff` from a clean checkout.
+`LANES` = 2 with RTL freeze declared, the top-level bench with its runs, the
+memory BIST fault run, synthesis that keeps every RTL register under its
+name, floorplan with pad ring, macro stacks and keep-out, power grid with
+every supply pad feeding the core grid, scan flip-flop replacement,
+placement, scan chain stitching, clock trees balanced through the clock
+gates, repair after the tree and at global route, global and detailed
+routing with antenna repair, the post-route ECO stage, fill cells, the GDS
+with seal ring and metal fill, the hand-off views with the scan chain
+description and a manifest, the scan shift simulation of the final netlist
+with the chain description, the congestion map and the layout render.
+The release run of `81c30e3` has run through detailed routing and the
+post-route ECO.
 
-The third pass so far (to global route, `runs/clock_tree_balance.rst`):
-each collar has its own write registers, so every SRAM input pin has a driver
-beside its macro, and every register that drives a macro pin or takes its
-output is placed at the pins; macros are held idle during scan shift and
-`A_BIST_EN` low in test mode (review finding R1); clock gates are placed
-among their registers, with copies where the registers lie apart, and the
-core tree is balanced through the gates (skew 1.586 ns to 0.479 ns at slow);
-clock nets with a far sink are split (the cause of the TCK pins' slew); the
-tree stage's repair removes chains of rebuffers; the VSS pad straps are lifted
-to TopMetal2 so that every supply pad feeds the drop analysis (R2); the core
-outline is fixed at the frozen RTL's; the hand-off writes SPEF and Liberty per
-corner, the scan chain description and a manifest; the scan shift
-simulation reads the chain description and checks that no macro enable
-toggles during shift; the bench has a memory BIST fault run.
-
-Open (the first three stand in `signoff/pending` with the second pass's
-figures, until the third pass is routed and signed off):
-- Setup at the slow corner: -0.446 ns on 27 endpoints on the second pass.
-  On the third pass (run C of `runs/clock_tree_balance.rst`), the tree stage
-  reads -1.106 ns with placement estimates on the enables of the slot queue's
-  gate copies, whose registers span 1.7 mm, and -0.12 ns on lane 0's phase
-  loop (`u_loop.error_i`), under the 0.2 ns that routing needs. The loop's
-  logic must be moved between its four stages, an architecture change that
-  needs a review of its own. Global route reads -1.928 ns (second pass
-  -1.601 ns), mostly on the collar write registers' nets from the band, which
-  only the post-route ECO repairs.
-- Electrical: 70 SRAM input pins over the slew limit and 9 `A_DOUT` pins over
-  the capacitance limit on the second pass. The per-collar registers placed at
-  the pins address both; not yet routed.
-- Clocks: nine TAP register clock pins at 169 ps on the second pass. Their
-  tree buffer stood 280 um away across the south macro row; such nets are now
-  split. The core register skew is 0.479 ns against the 0.40 ns target at the
-  tree stage (a few early registers on nets whose other sinks are late).
-- The third pass has not been extracted or signed off after routing.
-  Review finding R3: TopMetal1 open to signals was tried at global route and
-  made the north read bus worse (-6.09 ns against -1.93 ns), so it stays
-  closed; the routed effect of the collar register placement is not
-  measured yet.
+Open:
+- Release 1.0: its run had not reached the GDS and the sign-off stage when
+  this README was written. `make signoff` in the same checkout resumes at the
+  first stage without a stamp, because the stamps are keyed on content.
+- Setup at the slow corner: -0.446 ns on 27 endpoints in the second pass's
+  sign-off. The release candidate reads -0.009 ns on one endpoint (lane 0's
+  FIR, `partial_q[21]`) with the flow's extraction after the ECO; the lane
+  phase loop no longer leads. Not yet judged by sign-off.
+- Electrical: 70 SRAM input pins over the slew limit and 9 `A_DOUT` pins
+  over the capacitance limit in the second pass. The release candidate has a
+  driver per collar beside each macro; its flow reports show 45 slew, 24
+  capacitance and 5 fanout lines at slow, most of them on pad pins that
+  sign-off judges by its own table. Not yet judged by sign-off.
+- Clocks: nine TAP register clock pins at 169 ps in the second pass, on a
+  net that is now split. Not yet judged by sign-off.
+- Core register skew after routing: 0.700 ns at slow against the 0.40 ns
+  target in the release candidate (0.329 ns at the tree stage with placement
+  estimates). The latest registers are the pilot collars' read registers and
+  the earliest the front end's, so the routed tree is not balanced as the
+  tree stage estimated it.
 - Signals are routed on Metal2 to Metal5 only. On TopMetal1 the router left
-  140 markers over the banks after 15 passes (`runs/route_first.rst`).
+  140 markers over the banks after 15 passes (`runs/route_first.rst`), and
+  TopMetal1 open to signals made the north read bus worse at global route
+  (review finding R3).
 - Fill covers bands along the west and south sides of the keep-out on Activ,
   poly and Metal2, because the 800 um density windows need them. The
   keep-out is otherwise empty.
@@ -121,22 +124,22 @@ figures, until the third pass is routed and signed off):
   release of this size leaves them out, because one of their decks ran four
   hours on this die. They were run in full once, on the first pass's GDS, and
   found only the slit rule on the 60 um pad straps, which are now split into
-  fingers under 30 um. They have not been run on this GDS.
-- The second pass's IR figures fed VSS only through the west and east VSS
-  pads, whose straps end on TopMetal2, so its VSS figure is pessimistic. The
-  straps are lifted now; IR has not been run again.
+  fingers under 30 um. They have not been run on the release GDS.
+- A trial that retimed the lane loop's multiplier (Booth digits in the factor
+  registers, an explicit carry-save tree) took the loop's endpoints off the
+  worst list at global route but left the chip's worst slack at -0.91 ns on
+  lane 1's FIR (`runs/lane_loop_retiming.rst`). Its equivalence proof to the
+  current loop is undecided, and it is not in the release.
 - The memory BIST fault run checks `done` against the fail bits only as often
   as the TAP polls (every 46 to 115 core cycles), so a `done` a few cycles
   early is not caught there; the test unit's bench checks that ordering.
-- Three mutants of the current draw survive with no test, because no
-  behaviour that the specification states can show them: a redundant term in
-  the first-strobe logic (`slot_control`), a fetch flag that is rewritten
-  before it is read, and the output queue's reservation limit, which only
-  reorders words of two lanes. The earlier draw's fourth survivor, a collar
-  read flag without reset whose read data no reader takes, is not in this
-  draw and still has no test. The fourth survivor of the latest draw
-  (`sram_bank.sv:49`, BIST read enable held high) is caught by the fault run
-  since `a046b9d`; the draw has not been run again.
+- Three mutants survive with no test, because no behaviour that the
+  specification states can show them: a redundant term in the first-strobe
+  logic (`slot_control.sv:49`), a fetch flag that is rewritten before it is
+  read (`lane_fetch.sv:162`), and the output queue's reservation limit, which
+  only reorders words of two lanes (`output_unit.sv:86`). A fourth survivor of
+  an earlier draw, a collar read flag without reset whose read data no reader
+  takes, still has no test.
 - The detector's hard-limited metric saturates at 64 and takes the earlier
   of two equal offsets, so a burst can be synchronized one sample early (5 of
   43 bursts in the bench cases). The lanes still converge, but the amplitude
