@@ -240,7 +240,8 @@ sign-off yet.
      - misses by 0.446 ns on 27 endpoints in func and mbist, so 115.2 MHz is
        not assured at 1.08 V and 125 C; the typical and fast corners have
        0.67 ns and 0.92 ns of slack
-     - misses by 0.009 ns on one endpoint of lane 0's FIR; typical and fast
+     - misses by 0.020 ns on two endpoints (a bank collar's write register and
+       lane 0's FIR); typical and fast
        0.72 ns and 0.94 ns
    * - SRAM input pins
      - 70 pins with up to 1.52 ns of slew against 0.60 ns at slow (``A_BM``,

@@ -5,8 +5,8 @@ The release run is ``make signoff`` in a clean checkout of commit
 ``81c30e3``, with the locked limits. The target rebuilds the layout from
 synthesis to the GDS with seal ring and fill, then runs the hand-off views,
 the full sign-off, the memory BIST IR case and the project's own scripts side
-by side. This record was written while the run was in its last antenna round
-after the ECO, about five hours in (tree, routing and ECO on 8 threads, the
+by side. This record was written after the ECO and its antenna rounds, about
+five and a quarter hours in (tree, routing and ECO on 8 threads, the
 other stages on 4), so the GDS and the sign-off are still to come and the
 figures here are the flow's own.
 
@@ -77,6 +77,9 @@ with the platform's extraction, capacitance times 1.12 at slow).
    * - after the ECO's second pass, routed and extracted
      - -0.448 ns, 26 endpoints
      - -0.009 ns, 1 endpoint (lane 0's FIR, ``partial_q[21]``)
+   * - after the antenna rounds (64, 2 and 3 nets), extracted
+     - not recorded
+     - -0.020 ns, 2 endpoints; hold +0.037 ns at slow
 
 Before the ECO's second pass the worst endpoints were no longer in the lane
 loop. They were the recovery checks from the core reset synchronizer to
@@ -108,11 +111,19 @@ tree and the ECO's changes undo part of the balance.
 Left open
 ---------
 
-* The GDS, the hand-off views, the sign-off command, the IR cases, the scan
-  shift simulation and the layout figures of this run had not run when the
-  record was written.
-* Setup at slow reads -0.009 ns on one endpoint, lane 0's FIR
-  (``operand_second[17]`` to ``partial_q[21]``), with the flow's extraction.
+* The GDS was written with seal ring and fill (175 MB) and rendered for the
+  README. The hand-off views, the sign-off command, the IR cases and the scan
+  shift simulation of this run had not finished when the record was written.
+* ``scripts/check_layout.tcl`` on the final database, run beside the
+  target's own batch, passed its first items: 1,222 hold buffers (1.47% of
+  cell area), scan wire share 4.18% (206,041 of 4,925,156 um), port register
+  spread at slow 0.008 ns (sample), 0.009 ns (soft-bit) and 0.939 ns (JTAG).
+  Its remaining items had not finished.
+* Setup at slow reads -0.020 ns on two endpoints with the flow's extraction
+  after the antenna rounds: ``bist_mode_after`` to bank 1's collar
+  ``write_sample[11]`` and lane 0's FIR (``operand_second[17]`` to
+  ``partial_q[21]``, -0.011 ns). After the ECO's second route it read
+  -0.009 ns on the FIR endpoint alone.
   Before the ECO's second pass the worst endpoints were the recovery checks
   from the core reset synchronizer to bank 3's collar registers and
   ``bist_mode_after`` to the collar write positions of banks 2 and 4, which

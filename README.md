@@ -8,12 +8,15 @@ lanes and returns 4-bit max-log LLRs on a forwarded-clock soft-bit port. The
 core runs at 115.2 MHz, with 78 pads, full scan and memory BIST through an
 IEEE 1149.1 TAP.
 
-![Routed layout of the second pass](runs/lipari_final.png)
+![Layout of the release candidate 1.0](runs/lipari_layout.png)
+
+The picture is the GDS of the release run of `81c30e3`, with seal ring and
+fill, rendered by `make layout-render` (`scripts/layout_render.py`).
 
 The design is **not signed off**. The release run of 1.0, `make signoff` in a
 clean checkout of commit `81c30e3`, has built the layout from synthesis
-through detailed routing and both passes of the post-route ECO; its antenna
-repair, GDS and sign-off stages had not finished when this README was
+through detailed routing, both passes of the post-route ECO, its antenna
+repair and the GDS; its sign-off stage had not finished when this README was
 written, so release 1.0 is not made and no tag is set. The sign-off figures
 below are still those of the second pass (layout of `038768d`), and the
 release candidate's figures from the flow's own reports stand beside them.
@@ -22,20 +25,24 @@ release candidate's figures from the flow's own reports stand beside them.
 
 Figures from the stage logs of the release run of `81c30e3`, slow corner and
 func mode unless stated, with the flow's extraction (capacitance times 1.12
-at slow), before the final antenna round and fill (run record
+at slow), after the ECO and its antenna rounds, before fill (run record
 `runs/release_1_0.rst`).
 
 | Item | Second pass (sign-off) | Release candidate (flow) |
 |---|---|---|
-| Setup at slow, routed | -0.446 ns, 27 endpoints | -0.009 ns, 1 endpoint (lane 0's FIR, `partial_q[21]`); mbist +0.039 ns |
+| Setup at slow, routed | -0.446 ns, 27 endpoints | -0.020 ns, 2 endpoints (bank 1's collar `write_sample[11]` from `bist_mode_after`, lane 0's FIR `partial_q[21]`) after the antenna rounds; -0.009 ns before them |
 | Setup at typical and fast | +0.67 ns, +0.92 ns | +0.720 ns, +0.936 ns |
-| Hold, func, shift and capture at three corners | met | met, +0.048 ns at least after the hold repair; func after routing +0.055, +0.026 and +0.011 ns at slow, typical and fast |
+| Hold, func, shift and capture at three corners | met | met, +0.048 ns at least after the hold repair; func after the antenna rounds +0.037, +0.025 and +0.010 ns at slow, typical and fast |
 | Setup before the ECO | -4.015 ns, 144 endpoints | -0.729 ns, 24 endpoints |
 | Global route, after repair | -1.601 ns (no repair) | -0.889 ns, TNS -39.2 ns, no overflow |
 | Core register skew, routed and extracted | not measured | 0.700 ns at slow (1st to 99th percentile 0.566 ns), 0.361 ns at fast; target 0.40 ns |
 | Core register skew, tree stage | 1.586 ns | 0.329 ns at slow, 0.268 ns at fast, with placement estimates |
 | Scan chains | 617 to 618 flops | 633 to 634 flops, one lockup latch |
 | Detailed route | 0 markers | 0 markers, three antenna rounds (28, 4, 0 nets) |
+| Hold buffers (`make check-layout`) | 1,732, 2.15% of cell area | 1,222, 1.47% |
+| Scan wire share (`make check-layout`) | 4.48% | 4.18% (206,041 of 4,925,156 um) |
+| Port register skew at slow, own figure | 0.008, 0.024 and 0.991 ns | 0.008 ns sample port, 0.009 ns soft-bit port, 0.939 ns JTAG |
+| GDS | with seal ring and fill | written with seal ring and fill (175 MB); not yet checked by sign-off |
 
 ## Targets and results
 
@@ -94,13 +101,13 @@ The release run of `81c30e3` has run through detailed routing and the
 post-route ECO.
 
 Open:
-- Release 1.0: its run had not reached the GDS and the sign-off stage when
-  this README was written. `make signoff` in the same checkout resumes at the
+- Release 1.0: its run had written the GDS but not finished the sign-off
+  stage when this README was written. `make signoff` in the same checkout resumes at the
   first stage without a stamp, because the stamps are keyed on content.
 - Setup at the slow corner: -0.446 ns on 27 endpoints in the second pass's
-  sign-off. The release candidate reads -0.009 ns on one endpoint (lane 0's
-  FIR, `partial_q[21]`) with the flow's extraction after the ECO; the lane
-  phase loop no longer leads. Not yet judged by sign-off.
+  sign-off. The release candidate reads -0.020 ns on two endpoints (a bank
+  collar's write register and lane 0's FIR) with the flow's extraction after
+  the ECO; the lane phase loop no longer leads. Not yet judged by sign-off.
 - Electrical: 70 SRAM input pins over the slew limit and 9 `A_DOUT` pins
   over the capacitance limit in the second pass. The release candidate has a
   driver per collar beside each macro; its flow reports show 45 slew, 24
