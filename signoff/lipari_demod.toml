@@ -79,8 +79,8 @@ reason = "lockup latch where a scan chain passes from the sample tree to the cor
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_banks.g_bank[*].u_collar.fail", "u_core.u_banks.g_pilot[*].u_collar.fail", "u_core.u_capture.u_fifo.write_gray", "u_core.u_capture.u_fifo.write_binary[2]", "u_core.u_test.u_mbist_sequencer.bist_active", "u_core.u_test.u_mbist_sequencer.done", "u_core.u_test.u_tap_controller.test_logic_reset", "u_core.u_test.u_tap_registers.start_toggle"]
-reason = "two-stage synchronizers: the sample FIFO's Gray write pointer into core_clk (its top bit equals the binary count's top bit, and synthesis keeps the one register write_binary[2] for both), the TAP reset and the MBIST start toggle into core_clk, and the quasi-static BIST status into jtag_tck"
+from = ["u_core.u_banks.g_bank[*].u_collar.fail", "u_core.u_banks.g_pilot[*].u_collar.fail", "u_core.u_capture.u_fifo.write_*", "u_core.u_test.u_mbist_sequencer.bist_active", "u_core.u_test.u_mbist_sequencer.done", "u_core.u_test.u_tap_controller.test_logic_reset", "u_core.u_test.u_tap_registers.start_toggle"]
+reason = "two-stage synchronizers: the sample FIFO's Gray write pointer into core_clk (its top bit equals the binary count's top bit, and synthesis keeps one register for both, named write_binary[2] or write_gray[2] from one run to the next, so the entry takes every write_ register that crosses), the TAP reset and the MBIST start toggle into core_clk, and the quasi-static BIST status into jtag_tck"
 
 [[crossing]]
 scheme = "reset"
