@@ -151,7 +151,8 @@ each test is kept in the README.
      - scan shift simulation of the final netlist: it fails if any macro's
        ``A_MEN``, ``A_BIST_MEN`` or ``A_BIST_EN`` toggles during shift, seen
        failing on the second pass's netlist without the hold (36 of 36 pins
-       toggled); not yet run on a netlist with the hold
+       toggled); on the release run's final netlist with the hold, 0 of 36
+       pins toggle or go unknown while the 16 chains shift, PASS
    * - R2
      - The drop analysis takes as feeds only the supply pads whose straps
        reach the net's top layer, so the north and south VSS pads, whose
@@ -162,7 +163,8 @@ each test is kept in the README.
        a via array, and its pin is on TopMetal2, so all six VDD and six VSS
        pads feed the analysis.
      - sign-off ``ir`` for the slot-end peak and the memory BIST case, each
-       under 1.6%; not yet run with the lifted straps
+       under 1.6%; with the lifted straps on the release run's layout, 0.49%
+       at 102.0 mW and 0.54% at 112.2 mW, both worst on VSS
    * - R3
      - Routed nets that cross the north and south macro rows detour at up to
        five times their estimated capacitance, which the ECO stage then

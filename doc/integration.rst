@@ -70,16 +70,16 @@ that figure.
      - Simulated power
      - Worst static drop
    * - slot-end peak (both lanes on 16QAM, both ports busy)
-     - 90.7 mW
-     - 0.70%
+     - 102.0 mW
+     - 0.49% on VSS, 0.45% on VDD
    * - memory BIST (March C- on all twelve macros)
-     - 103.6 mW
-     - 0.93%
+     - 112.2 mW
+     - 0.54% on VSS, 0.45% on VDD
 
-These figures are from the second sign-off pass. Both worst points are on
-VSS, which the analysis then fed only from the west and east VSS pads, so the
-VSS figure is pessimistic. The straps of every supply pad now reach
-TopMetal2, and the figures of the release run are still to come.
+These figures are from the sign-off of the release run's layout, at the
+typical corner, with all six VDD and six VSS pads feeding the grid over
+their TopMetal2 straps. The analysis is static with ideal supplies at the
+pads and leaves the pads' own current out.
 
 Clocks
 ------
@@ -226,34 +226,29 @@ The receiver must also expect these behaviours of the detector:
 Open items
 ----------
 
-These items are open in the sign-off of the second pass. The release
-candidate's flow figures are given beside them; it has not been judged by
-sign-off yet.
+These items are open in the sign-off of release 1.0 (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Second pass (sign-off)
-     - Release candidate (flow)
+     - Release 1.0 (sign-off)
    * - setup at the slow corner
-     - misses by 0.446 ns on 27 endpoints in func and mbist, so 115.2 MHz is
-       not assured at 1.08 V and 125 C; the typical and fast corners have
-       0.67 ns and 0.92 ns of slack
-     - misses by 0.020 ns on two endpoints (a bank collar's write register and
-       lane 0's FIR); typical and fast
-       0.72 ns and 0.94 ns
-   * - SRAM input pins
-     - 70 pins with up to 1.52 ns of slew against 0.60 ns at slow (``A_BM``,
-       ``A_ADDR``), and 9 ``A_DOUT`` pins with up to 79 fF against 64 fF
-     - a driver per collar beside each macro; not judged yet
-   * - TCK clock pins
-     - 9 TAP register clock pins with 169 ps of slew at typical, against
-       150 ps
-     - the net is split; not judged yet
+     - misses by 0.020 ns on two endpoints (bank 1's collar write register in
+       func, lane 0's FIR in mbist), so 115.2 MHz is not assured at 1.08 V
+       and 125 C by that margin; the typical and fast corners have 0.72 ns
+       and 0.94 ns of slack
+   * - slew, capacitance and fanout
+     - 19 core pins over their slew limit at slow: one internal net at
+       2.93 ns against 2.51 ns, ``A_BIST_EN`` of banks 8 and 9 at 1.25 ns
+       against 1.00 ns, and 15 SRAM data, address and write-enable pins up
+       to 0.66 ns against 0.60 ns; one buffer at 309 fF against 300 fF; four
+       clock buffers with 16 loads against a fanout of 8
+   * - core register skew after routing
+     - 0.700 ns at slow against the specification's 0.40 ns; it is within
+       the setup figures above, which are computed with the routed clock
    * - DRC extra rules
-     - not run on the GDS
-     - not run on the GDS
+     - not run on the release GDS
 
 Hand-off views
 --------------

@@ -5,10 +5,11 @@ The release run is ``make signoff`` in a clean checkout of commit
 ``81c30e3``, with the locked limits. The target rebuilds the layout from
 synthesis to the GDS with seal ring and fill, then runs the hand-off views,
 the full sign-off, the memory BIST IR case and the project's own scripts side
-by side. This record was written after the ECO and its antenna rounds, about
-five and a quarter hours in (tree, routing and ECO on 8 threads, the
-other stages on 4), so the GDS and the sign-off are still to come and the
-figures here are the flow's own.
+by side. The layout took 5 h 25 min to the GDS (tree, routing and ECO on 8
+threads, the other stages on 4). The final batch was stopped once, just after
+it started, and ``make signoff`` in the same checkout then ran it in full in
+59 min: every flow stage kept its stamp, since the stamps are keyed on the
+content of the stage's inputs, so nothing of the layout was rebuilt.
 
 What changed since the second pass
 ----------------------------------
@@ -108,24 +109,122 @@ pilot collars' read registers (4.563 ns). The tree stage, with placement
 estimates, read 0.329 ns at slow on the same run, so the routed wires of the
 tree and the ECO's changes undo part of the balance.
 
+Sign-off of the run
+-------------------
+
+The sign-off command on the layout of ``81c30e3`` gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lipari_demod (not signed off): 25 passed; failed: crossings,
+   clocks, record; open: slack, electrical; not applicable: frozen, rebuilt,
+   levels, faults
+
+Three checks failed on the configuration, not on the layout:
+
+* ``crossings``: the entry of the sample FIFO's synchronizer named
+  ``write_binary[2]``, the register that synthesis kept for the top bit of
+  both the binary and the Gray write pointer in the second pass. This
+  synthesis kept ``write_gray[2]`` instead, so the name matched no crossing.
+  The entry now takes every ``write_`` register of the FIFO that crosses
+  (``db2d743``); ``signoff run --only crossings`` on the same netlist then
+  passed, 13 of 13 items.
+* ``clocks``: every item passed, and only the pending row of the second pass
+  failed, because nothing fails under it now. The row is removed.
+* ``record``: the figures still were those of the second pass
+  (``runs/signoff.csv``). They are recorded again from this layout.
+
+With these corrections, ``signoff run signoff/lipari_demod.toml --record``
+at ``db2d743`` on the same layout (1 h 7 min, 8 jobs) gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lipari_demod (not signed off): 27 passed; open: slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv``.
+
+Sign-off figures of this layout, the slow corner in func unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Second pass
+     - Release run
+   * - setup at slow
+     - -0.446 ns, 27 endpoints
+     - -0.020 ns in func (``bist_mode_after`` to bank 1's collar
+       ``write_sample[11]``), -0.011 ns in mbist (lane 0's FIR
+       ``operand_second[17]`` to ``partial_q[21]``), 2 of 23,068 endpoints
+   * - setup at typical and fast
+     - +0.67 ns, +0.92 ns
+     - +0.720 ns, +0.936 ns; shift and capture +1.930 ns at slow
+   * - hold, all modes and corners
+     - met
+     - met, +0.010 ns at least (func, capture and mbist at fast)
+   * - electrical
+     - 70 SRAM pins over the slew limit, 9 ``A_DOUT`` pins over the
+       capacitance limit
+     - 19 core pins over the slew limit at slow (one net at 2.93 against
+       2.51 ns, ``A_BIST_EN`` of banks 8 and 9 at 1.25 against 1.00 ns, 15
+       SRAM data, address and write-enable pins up to 0.66 against 0.60 ns),
+       one buffer at 309 fF against 300 fF, and four clock buffers at the
+       roots of gated branches with a fanout of 16 against 8
+   * - clocks
+     - 9 TCK pins at 169 ps
+     - passes: clock pin slew 59 ps at typical, port skew within its limits
+       at every corner
+   * - power, workload (slot-end peak)
+     - 90.7 mW
+     - 102.0 mW
+   * - static IR drop, workload
+     - 0.70%
+     - 0.49% (VSS), 0.45% (VDD), limit 1.6%
+   * - power and static IR drop, memory BIST (``make signoff-ir-mbist``)
+     - 103.6 mW, 0.93%
+     - 112.2 mW, 0.54% (VSS), 0.45% (VDD)
+   * - DRC, LVS, antenna, routing
+     - pass
+     - pass: 0 DRC markers on 591 rules with density, LVS 25 of 25 items
+       (470,235 instances, 78,183 nets), 0 antenna nets
+   * - cell area, wire length
+     - 1.321 mm2, 4.665 m
+     - 1.384 mm2 (81,630 placed cells), 4.925 m
+   * - bench, gate-level simulation, equivalence, RTL check
+     - pass
+     - pass: 17 of 17, 24 of 24, 6 of 6, 7 of 7 items
+   * - coverage, mutants
+     - 98.3% lines, 95.8% branches
+     - 98.5% lines, 96.0% branches; 96.7% and 90.0% of the mutants
+
+Own scripts of the run
+----------------------
+
+* ``make handoff``: 14 views listed in the manifest, none missing or empty.
+* ``make scan-shift``: the final netlist flushed with the hand-off chain
+  description, 16 chains of 633 to 634 flops, 10,140 flops measured and
+  listed, 0 of 36 macro enable pins toggling while shifting, PASS; its
+  self-test, a netlist with a cut chain, a moved flop and a toggling enable,
+  fails as it must.
+* ``make xcheck``: 4 passed, 0 failed.
+* ``make check-layout``: every item passes: 1,222 hold buffers (1.47% of
+  cell area), scan wire share 4.18% (206,041 of 4,925,156 um), port register
+  spread at slow 0.008 ns (sample port), 0.009 ns (soft-bit port) and
+  0.939 ns (JTAG), scan chains within 0.16%, pads on their sides, keep-out
+  empty, utilization 53.82% placed.
+* ``make clock-tree-report`` on the tree stage's database: all checks pass
+  (core registers 0.329 ns at slow). On the routed database the core
+  registers spread by 0.700 ns (below).
+* ``make congestion-map``: ``runs/lipari_congestion.png`` is the global
+  route map of this run; ``make layout-render``: ``runs/lipari_layout.png``.
+
 Left open
 ---------
 
-* The GDS was written with seal ring and fill (175 MB) and rendered for the
-  README. The hand-off views, the sign-off command, the IR cases and the scan
-  shift simulation of this run had not finished when the record was written.
-* ``scripts/check_layout.tcl`` on the final database, run beside the
-  target's own batch, passed its first items: 1,222 hold buffers (1.47% of
-  cell area), scan wire share 4.18% (206,041 of 4,925,156 um), port register
-  spread at slow 0.008 ns (sample), 0.009 ns (soft-bit) and 0.939 ns (JTAG).
-  Its remaining items had not finished.
-* Setup at slow reads -0.020 ns on two endpoints with the flow's extraction
-  after the antenna rounds: ``bist_mode_after`` to bank 1's collar
-  ``write_sample[11]`` and lane 0's FIR (``operand_second[17]`` to
-  ``partial_q[21]``, -0.011 ns). After the ECO's second route it read
-  -0.009 ns on the FIR endpoint alone.
-  Before the ECO's second pass the worst endpoints were the recovery checks
-  from the core reset synchronizer to bank 3's collar registers and
-  ``bist_mode_after`` to the collar write positions of banks 2 and 4, which
-  the second pass repaired.
+* Setup at slow: -0.020 ns on two endpoints, a bank collar's write register
+  fed by ``bist_mode_after`` and lane 0's FIR partial sum.
+* Electrical: the slew of 19 core pins, mostly SRAM inputs that the antenna
+  diodes of the ECO's last rounds pushed just over the limit, one buffer's
+  capacitance, and the fanout of four clock tree roots.
 * The routed core register skew is 0.700 ns at slow against 0.40 ns.

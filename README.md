@@ -8,81 +8,74 @@ lanes and returns 4-bit max-log LLRs on a forwarded-clock soft-bit port. The
 core runs at 115.2 MHz, with 78 pads, full scan and memory BIST through an
 IEEE 1149.1 TAP.
 
-![Layout of the release candidate 1.0](runs/lipari_layout.png)
+![Layout of release 1.0](runs/lipari_layout.png)
 
-The picture is the GDS of the release run of `81c30e3`, with seal ring and
-fill, rendered by `make layout-render` (`scripts/layout_render.py`).
+The picture is the GDS of release 1.0, with seal ring and fill, rendered by
+`make layout-render` (`scripts/layout_render.py`).
 
-The design is **not signed off**. The release run of 1.0, `make signoff` in a
-clean checkout of commit `81c30e3`, has built the layout from synthesis
-through detailed routing, both passes of the post-route ECO, its antenna
-repair and the GDS; its sign-off stage had not finished when this README was
-written, so release 1.0 is not made and no tag is set. The sign-off figures
-below are still those of the second pass (layout of `038768d`), and the
-release candidate's figures from the flow's own reports stand beside them.
+The design is **not signed off**. Release 1.0 gives SIGNOFF OPEN: 27 checks
+pass, and setup at the slow corner (-0.020 ns on two endpoints) and the
+electrical limits (19 core pins over their slew limit, one buffer over its
+capacitance limit, four clock buffers over the fanout limit) stay open, each
+with its row in `signoff/pending`.
 
-## Release candidate 1.0
+## Release 1.0
 
-Figures from the stage logs of the release run of `81c30e3`, slow corner and
-func mode unless stated, with the flow's extraction (capacitance times 1.12
-at slow), after the ECO and its antenna rounds, before fill (run record
-`runs/release_1_0.rst`).
+Release 1.0 is the commit tagged `v1.0`. Its layout was built by `make
+signoff` in a clean checkout of `81c30e3`, from synthesis to the GDS with
+seal ring and fill (5 h 25 min on this machine), followed by the hand-off
+views, the full sign-off, the memory BIST IR case and the project's own
+scripts. That first sign-off failed on three items of the configuration, not
+of the layout: a crossing entry that named a register synthesis had kept
+under the other of its two names, the pending row of `clocks`, which now
+passes, and the figures recorded from the second pass. `db2d743` corrects
+them, and `signoff run --record` at `db2d743` on the same layout gave the
+verdict below and wrote `runs/signoff.csv`. The flow, RTL, constraints and
+scripts of `v1.0` are those of `81c30e3`, so `make signoff` in a clean
+checkout of `v1.0` rebuilds this layout; the commits after `81c30e3` change
+the sign-off configuration, the pending rows and the documents.
 
-| Item | Second pass (sign-off) | Release candidate (flow) |
-|---|---|---|
-| Setup at slow, routed | -0.446 ns, 27 endpoints | -0.020 ns, 2 endpoints (bank 1's collar `write_sample[11]` from `bist_mode_after`, lane 0's FIR `partial_q[21]`) after the antenna rounds; -0.009 ns before them |
-| Setup at typical and fast | +0.67 ns, +0.92 ns | +0.720 ns, +0.936 ns |
-| Hold, func, shift and capture at three corners | met | met, +0.048 ns at least after the hold repair; func after the antenna rounds +0.037, +0.025 and +0.010 ns at slow, typical and fast |
-| Setup before the ECO | -4.015 ns, 144 endpoints | -0.729 ns, 24 endpoints |
-| Global route, after repair | -1.601 ns (no repair) | -0.889 ns, TNS -39.2 ns, no overflow |
-| Core register skew, routed and extracted | not measured | 0.700 ns at slow (1st to 99th percentile 0.566 ns), 0.361 ns at fast; target 0.40 ns |
-| Core register skew, tree stage | 1.586 ns | 0.329 ns at slow, 0.268 ns at fast, with placement estimates |
-| Scan chains | 617 to 618 flops | 633 to 634 flops, one lockup latch |
-| Detailed route | 0 markers | 0 markers, three antenna rounds (28, 4, 0 nets) |
-| Hold buffers (`make check-layout`) | 1,732, 2.15% of cell area | 1,222, 1.47% |
-| Scan wire share (`make check-layout`) | 4.48% | 4.18% (206,041 of 4,925,156 um) |
-| Port register skew at slow, own figure | 0.008, 0.024 and 0.991 ns | 0.008 ns sample port, 0.009 ns soft-bit port, 0.939 ns JTAG |
-| GDS | with seal ring and fill | written with seal ring and fill (175 MB); not yet checked by sign-off |
+    SIGNOFF OPEN lipari_demod (not signed off): 27 passed; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The run record is `runs/release_1_0.rst`. The hand-off views are in
+`build/flow/handoff/` with their manifest (14 views), and are not committed.
 
 ## Targets and results
 
-The figures in this table come from `make signoff` in a clean checkout of
-commit `038768d` (RTL frozen at `44f9bb8`), which rebuilt the layout from
-synthesis and ran every check. The sign-off command then ran once more in
-full with `--record` on that layout at commit `d31d901`, after the crossing
-list fix of `64160d7` and the bench's March C- length check of `b4ddfa4`. It
-gave SIGNOFF OPEN with 26 checks passed and `slack`, `clocks` and
-`electrical` open, each with its row in `signoff/pending`; its figures are in
-`runs/signoff.csv` (run records `runs/eco_first.rst` and
-`runs/signoff_second.rst`). Rows that name another run say so.
+The figures in this table come from release 1.0: the layout of the release
+run of `81c30e3` and its sign-off at `db2d743` (`runs/release_1_0.rst`,
+`runs/signoff.csv`). Rows that name another run say so.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -0.446 ns in func and mbist, 27 of 22,261 endpoints (lane phase loop against a 0.42 ns earlier capture clock, bank write clock-gate enables); typical +0.67 ns, fast +0.92 ns | sign-off `slack` |
-| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs | sign-off `slack` |
+| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -0.020 ns in func (`bist_mode_after` to bank 1's collar `write_sample[11]`), -0.011 ns in mbist (lane 0's FIR `operand_second[17]` to `partial_q[21]`), 2 of 23,068 endpoints; typical +0.720 ns, fast +0.936 ns; second pass -0.446 ns | sign-off `slack` |
+| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.010 ns at least | sign-off `slack` |
+| Scan shift and capture at 25 MHz | met | setup +1.930 ns at slow, hold +0.046 ns (shift) and +0.010 ns (capture) at fast | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
-| Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 53,136 logic cells at RTL freeze, 53,749 with the collar changes of the third pass (sign-off `size` at `dba88ec`, 111,233 with synthesis buffers); 79,322 standard cells routed on the second pass | sign-off `size`, `make check-layout` |
-| Utilization, at global placement before the clock tree | 53% +-1 | 53.5% placed on the third pass (53.0% on the second), 53.82% on the stitched database in CI; 56.35% routed on the second pass, reported and not judged | `make check-floorplan`, `make check-layout` |
-| Core register skew at slow (specification, Clock trees) | 0.40 ns | release candidate: 0.329 ns at the tree stage with placement estimates, 0.700 ns routed and extracted (0.361 ns at fast); second pass 1.586 ns | `make clock-tree-report`, release run of `81c30e3` |
-| Core aspect ratio, die | at most 1.2, die goal at most 10,145,254 um2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | `make check-floorplan`, specification |
+| Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 54,488 logic cells, 113,412 with synthesis buffers; 81,630 standard cells placed and routed | sign-off `size`, `placement` |
+| Utilization, at global placement before the clock tree | 53% +-1 | 53.82% placed; 57.5% routed (sign-off figure), with the tree, repair and hold buffers, reported and not judged | `make check-layout`, sign-off `placement` |
+| Core register skew at slow (specification, Clock trees) | 0.40 ns | 0.329 ns at the tree stage with placement estimates (0.268 ns at fast); 0.700 ns routed and extracted (0.361 ns at fast), **missed** | `make clock-tree-report`, `scripts/clock_tree_report.tcl` on the ECO's database |
+| Core aspect ratio, die | at most 1.2, die goal at most 10,145,254 um2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
 | Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside; fill on Activ, poly and Metal2 in bands along its west and south sides (density windows) | `make check-layout`, `make gds` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
-| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed, no signal above TopMetal1 | `runs/route_first.rst` |
-| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run (sign-off `bench` on the third pass's RTL before `dcda297`; `tb/run.sh` 12 of 12 at `dcda297`) | sign-off `bench` |
-| Bench runs on the synthesized and the final netlist | all pass | 22 of 22 | sign-off `gatesim` |
-| Final netlist against the synthesized one, and against the RTL | equal | proved equal to the synthesized netlist; against the RTL every register, output, clock, reset and macro input equal, 134 of 33,711 compare points on 20,000 random cycles rather than proved (test_mode = 0) | sign-off `equiv`, `rtl` |
-| Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
-| Line and branch coverage | 90% | 98.35% lines, 95.79% branches | sign-off `coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 (one equivalent) and 18 of 20 | sign-off `mutants` in the CI run of `81c30e3` |
-| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | slot-end peak 0.70% at 90.7 mW, memory BIST 0.93% at 103.6 mW, the heavier case (both worst on VSS) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
-| Scan chains | 16 within 2% | 16 chains of 617 to 618 flops (0.16%), one lockup latch; release candidate 633 to 634 | `make scan-shift`, `make check-layout`, stitching report of the release run |
-| Scan wire share | under 5% | 4.48% (209,208 of 4,664,854 um) | `make check-layout` |
-| Hold buffers | under 8% of cell area | 1,732 buffers, 2.15% | `make check-layout` |
-| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.024 ns soft-bit port, 0.991 ns JTAG | sign-off `clocks`, `make check-layout` |
-| Clock pin slew | 150 ps at typical | 169 ps on 9 TAP register pins of the TCK tree; core and sample trees within the limit | sign-off `clocks` |
+| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.925 m), no signal above | sign-off `routing`, `runs/route_first.rst` |
+| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run | sign-off `bench` |
+| Bench runs on the synthesized and the final netlist | all pass | 24 of 24 | sign-off `gatesim` |
+| Final netlist against the synthesized one, and against the RTL | equal | pass, 6 of 6 and 7 of 7 items | sign-off `equiv`, `rtl` |
+| Structure and clock-domain crossings | clean | pass, every crossing listed (after the FIFO entry of `db2d743`) | sign-off `structure`, `crossings` |
+| Line and branch coverage | 90% | 98.54% lines, 96.04% branches | sign-off `coverage` |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 (one equivalent) and 18 of 20 | sign-off `mutants` |
+| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | slot-end peak 0.49% at 102.0 mW, memory BIST 0.54% at 112.2 mW, the heavier case (both worst on VSS) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
+| Scan chains | 16 within 2% | 16 chains of 633 to 634 flops (0.16%), one lockup latch; all flushed on the final netlist with the hand-off chain description | `make scan-shift`, `make check-layout` |
+| Scan wire share | under 5% | 4.18% (206,041 of 4,925,156 um) | `make check-layout` |
+| Hold buffers | under 8% of cell area | 1,222 buffers, 1.47% | `make check-layout` |
+| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.009 ns soft-bit port, 0.939 ns JTAG | sign-off `clocks`, `make check-layout` |
+| Clock pin slew | 150 ps at typical | 59 ps at most | sign-off `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 19 core pins over their slew limit at slow (2.93 against 2.51 ns on one net, `A_BIST_EN` of banks 8 and 9 at 1.25 against 1.00 ns, 15 SRAM inputs up to 0.66 against 0.60 ns), one buffer at 309 against 300 fF, four clock buffers with a fanout of 16 against 8, **open** | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass (no short, no open, no router marker) | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| DRC (the kit's main rules and density), LVS | clean | DRC passes with 0 markers (the kit's bond pad markers inside its pad cells not counted, extra rules not run); LVS passes (25 of 25 items) | sign-off `drc`, `lvs` |
+| DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (the kit's extra rules not run); LVS passes, 25 of 25 items | sign-off `drc`, `lvs` |
 
 ## Status
 
@@ -96,30 +89,20 @@ gates, repair after the tree and at global route, global and detailed
 routing with antenna repair, the post-route ECO stage, fill cells, the GDS
 with seal ring and metal fill, the hand-off views with the scan chain
 description and a manifest, the scan shift simulation of the final netlist
-with the chain description, the congestion map and the layout render.
-The release run of `81c30e3` has run through detailed routing and the
-post-route ECO.
+with the chain description, the congestion map, the layout render, and
+release 1.0 with its sign-off. The clock pin slew and the IR drop of both
+cases, open in the second pass, pass on release 1.0.
 
 Open:
-- Release 1.0: its run had written the GDS but not finished the sign-off
-  stage when this README was written. `make signoff` in the same checkout resumes at the
-  first stage without a stamp, because the stamps are keyed on content.
-- Setup at the slow corner: -0.446 ns on 27 endpoints in the second pass's
-  sign-off. The release candidate reads -0.020 ns on two endpoints (a bank
-  collar's write register and lane 0's FIR) with the flow's extraction after
-  the ECO; the lane phase loop no longer leads. Not yet judged by sign-off.
-- Electrical: 70 SRAM input pins over the slew limit and 9 `A_DOUT` pins
-  over the capacitance limit in the second pass. The release candidate has a
-  driver per collar beside each macro; its flow reports show 45 slew, 24
-  capacitance and 5 fanout lines at slow, most of them on pad pins that
-  sign-off judges by its own table. Not yet judged by sign-off.
-- Clocks: nine TAP register clock pins at 169 ps in the second pass, on a
-  net that is now split. Not yet judged by sign-off.
+- Setup at the slow corner: -0.020 ns on two endpoints (`signoff/pending`).
+- Electrical: 19 core pins over their slew limit, most of them SRAM inputs
+  pushed just over 0.60 ns by the antenna diodes of the ECO's last rounds,
+  one buffer over its capacitance limit, and four clock tree roots of gated
+  branches with 16 loads (`signoff/pending`).
 - Core register skew after routing: 0.700 ns at slow against the 0.40 ns
-  target in the release candidate (0.329 ns at the tree stage with placement
-  estimates). The latest registers are the pilot collars' read registers and
-  the earliest the front end's, so the routed tree is not balanced as the
-  tree stage estimated it.
+  target (0.329 ns at the tree stage with placement estimates). The latest
+  registers are the pilot collars' read registers and the earliest the front
+  end's, so the routed tree is not balanced as the tree stage estimated it.
 - Signals are routed on Metal2 to Metal5 only. On TopMetal1 the router left
   140 markers over the banks after 15 passes (`runs/route_first.rst`), and
   TopMetal1 open to signals made the north read bus worse at global route
