@@ -169,8 +169,11 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_B
 	rm -f $(STAMPS)/eco.* && touch $@
 
 # Post-route touch-up on the ECO's database: the clock roots split to the fanout limit, then the ECO's repair
-# steps once more after its antenna diodes (slew, capacitance and setup at slow in func and mbist, hold in every
-# mode and corner), routing, antennas and the reports
+# steps once more after its antenna diodes (slew, capacitance and setup at slow in func, hold in every mode and
+# corner), routing, antennas and the reports. Setup is repaired in func alone: the paths left near the limit are
+# the lane FIR's and the bank collars', which func and mbist share, and a second round in mbist found nothing
+# failing, repaired inside the margin and lost 0.157 ns when legalization moved its new buffers
+# (runs/post_route_touchup.rst).
 TOUCHUP_STEP = INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/eco.tcl
 $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW_BUILD)/9_touchup.odb)
 	cp $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_touchup.odb
@@ -179,7 +182,6 @@ $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW
 	done
 	MODE=func CORNER=slow INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/touchup.tcl 2>&1 | tee $(LOGS)/9_touchup_clock.log
 	MODE=func CHECK=max CORNER=slow ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_setup_func.log
-	MODE=mbist CHECK=max CORNER=slow ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_setup_mbist.log
 	for mode in func shift capture; do \
 	    for corner in slow typ fast; do \
 	        MODE=$$mode CHECK=min CORNER=$$corner ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_hold_$${mode}_$$corner.log || exit 1; \

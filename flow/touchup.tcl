@@ -4,7 +4,7 @@
 # fanout of 8 that the library allows on every net, clocks included. Each such buffer gets a twin of the same
 # cell beside it, and the twin takes the half of the loads on one side of the median along the wider spread,
 # so both halves keep the branch's shape and see the same input wire. Antenna diodes stay on the first net.
-# The stage's later sessions (the post-route ECO's steps, run once more) repair slew, capacitance and setup
+# The stage's later sessions (the post-route ECO's steps, run once more) repair slew, capacitance and setup in func
 # after the antenna diodes, and hold, on the database that this session writes.
 
 set ::env(ECO_STEP) none
