@@ -18,8 +18,10 @@ branch's first level directly. The other items come from the order of the
 ECO's steps: its repair sessions see the nets before the antenna diodes that
 its last routing rounds add.
 
-The touch-up stage (``flow/touchup.tcl`` and the ``touchup`` target) runs on
-the ECO's routed database, after its antenna rounds:
+A touch-up stage (``flow/touchup.tcl`` and a ``touchup`` target, commits
+``1674e32`` and ``8c8d3e9``) was tried on the ECO's routed database of the
+release run, after its antenna rounds, in a copy of that run's build folder,
+so every stage up to the ECO was the release run's own:
 
 #. Each clock buffer with more than 8 loads (antenna diodes aside) gets a
    twin of the same cell beside it, which takes the half of the loads on one
@@ -32,8 +34,10 @@ the ECO's routed database, after its antenna rounds:
 #. The ECO's routing step for the changed nets, its antenna step and its
    reports with the platform's extraction.
 
-The database of the ECO stays as it was, so a change to the touch-up reruns
-only this stage and the ones after it.
+The database of the ECO stayed as it was, so a change to the touch-up reran
+only this stage and the ones after it. The result below made setup worse, so
+the stage was taken out of the flow again (the revert after ``0fe6599``) and
+the flow is that of release 1.0.
 
 First trial: a setup session in mbist as well
 ---------------------------------------------
@@ -66,3 +70,66 @@ then moved three of the new buffers by 15 to 20 um, and the FIR path read
 in mbist are the same FIR and collar paths as in func, so the stage repairs
 setup in func alone, and sign-off judges mbist. The trial was stopped after
 its first hold session.
+
+Second trial: setup in func alone
+---------------------------------
+
+The stage as described above ran in full: the clock split, the repair in
+func, hold in func, shift and capture at three corners, routing of 1,384
+nets, three antenna rounds (8, 2 and 1 nets) and the reports with the
+platform's extraction (capacitance times 1.12 at slow). 1 h 58 min on 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, after routing and extraction
+     - Release 1.0 (flow)
+     - Touch-up
+   * - setup at slow, func
+     - -0.020 ns, 2 endpoints
+     - -0.591 ns, TNS -8.594 ns, 21 endpoints
+   * - hold at slow, typical, fast
+     - +0.037, +0.025, +0.010 ns
+     - -0.014 ns (bank 9's collar ``write_sample[2]`` to its macro),
+       +0.009, +0.010 ns
+   * - slew lines at slow, pads aside
+     - 19
+     - 8 (``A_BIST_EN`` of banks 8 and 9 at 1.20 ns, bank 2's
+       ``A_BIST_DIN[29:32]`` and two ``A_DIN`` pins up to 0.64 ns)
+   * - capacitance lines, pads aside
+     - 1
+     - 0
+   * - clock roots with 16 loads
+     - 4
+     - 0
+   * - setup in the session before routing (placement estimates for the
+       changed nets)
+     - -
+     - +0.011 ns, then +0.015 ns after the hold sessions
+
+The worst paths after routing all start at ``bist_mode_after`` and end at
+the write address registers of bank 6's collar. They pass through
+``fanout37401``, a ``sg13g2_buf_1`` that the repair in func inserted when it
+split the fanout of ``place25786``: the resizer counts the net's antenna
+diodes as loads (22 in all, 8 without them, as sign-off counts), and its
+buffer drives a routed net of 246 fF at 1.55 ns of slew and 1.23 ns of
+delay, where the estimate had a short net. The repair before routing never
+saw that wire.
+
+What the next attempt needs, from these two trials:
+
+* No fanout repair that counts antenna diodes: the ECO's and the touch-up's
+  ``repair_design`` should run with the diodes out of the fanout, or the
+  fanout limit left to the step that splits clock roots, which counts them
+  as sign-off does.
+* Slew and capacitance margins in the ECO's repair (``repair_design
+  -slew_margin`` and ``-cap_margin``) so that the diodes of the later
+  antenna rounds stay within the limits, instead of a repair after them.
+* ``A_BIST_EN`` of banks 8 and 9 needs a driver beside those macros; the
+  detour buffer beside the far driver is not enough (1.20 ns after it).
+* The clock root split itself worked: four twins, hold met after the hold
+  sessions, no clock item in the reports.
+
+The ECO stage changes with the first two points, so the next run restarts
+at the ECO (2 h 40 min on this machine before the GDS and sign-off).

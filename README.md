@@ -98,10 +98,12 @@ Open:
 - Electrical: 19 core pins over their slew limit, most of them SRAM inputs
   pushed just over 0.60 ns by the antenna diodes of the ECO's last rounds,
   one buffer over its capacitance limit, and four clock tree roots of gated
-  branches with 16 loads (`signoff/pending`). The post-route touch-up stage
-  added after release 1.0 (`make touchup`, `runs/post_route_touchup.rst`)
-  gives those roots a twin and repairs once more after the diodes; its run
-  on the release layout is still going.
+  branches with 16 loads (`signoff/pending`). A post-route touch-up after
+  the ECO's antenna rounds was tried on the release layout
+  (`runs/post_route_touchup.rst`): it split the four clock roots and brought
+  the core slew lines from 19 to 8 and the capacitance lines to 0, but a
+  fanout buffer that its repair inserted on a net whose antenna diodes it
+  counted as loads took setup at slow to -0.591 ns. It is not in the flow.
 - Core register skew after routing: 0.700 ns at slow against the 0.40 ns
   target (0.329 ns at the tree stage with placement estimates). The latest
   registers are the pilot collars' read registers and the earliest the front
@@ -188,9 +190,8 @@ and `signoff run --early` on the placed database.
 | `make bench` | runs the top-level bench locally (`tb/run.sh`) |
 | `make units` | runs the unit benches under `tests/` |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `finish` | the physical flow, one database per stage in `build/flow/` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `finish` | the physical flow, one database per stage in `build/flow/` |
 | `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`) |
-| `make touchup` | on the ECO's routed database after its antenna rounds: gives each clock buffer with more than 8 loads a twin, repairs slew, capacitance and setup in func and hold in every mode and corner once more, and routes the changed nets (`build/flow/9_touchup.odb`); added after release 1.0 |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, the constraints of every mode, the scan chain description and a manifest in `build/flow/handoff/`; fails on a missing or empty view |
