@@ -112,7 +112,7 @@ The worst paths after routing all start at ``bist_mode_after`` and end at
 the write address registers of bank 6's collar. They pass through
 ``fanout37401``, a ``sg13g2_buf_1`` that the repair in func inserted when it
 split the fanout of ``place25786``: the resizer counts the net's antenna
-diodes as loads (22 in all, 8 without them, as sign-off counts), and its
+diodes as loads (22 in all; without them it stays within 8, as sign-off counts it), and its
 buffer drives a routed net of 246 fF at 1.55 ns of slew and 1.23 ns of
 delay, where the estimate had a short net. The repair before routing never
 saw that wire.
