@@ -144,6 +144,28 @@ at ``db2d743`` on the same layout (1 h 7 min, 8 jobs) gave:
 
 and wrote its figures to ``runs/signoff.csv``.
 
+At the tag ``v1.0`` itself (commit ``18e7113``, whose flow, RTL, constraints
+and sign-off configuration equal ``db2d743``'s), the sign-off command ran
+once more on the same layout, with 4 jobs while a CI run of 30 min shared the
+machine:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lipari_demod (not signed off): 27 passed; failed: rtl; open:
+   slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed (22 of 22 figures within 2%). ``rtl`` failed: it paired
+the registers of the final netlist with those of the RTL differently (197
+RTL registers and 6 netlist registers without a partner, then 1,022 next
+states different), took 4,179 s against 2,335 and 2,620 s in the two earlier
+runs, and reported 6 items instead of 7. The netlist and the RTL are the
+same as in those runs, where ``rtl`` passed 7 of 7. ``signoff run --only
+rtl`` at ``v1.0`` with the machine otherwise idle then passed, 7 of 7 items
+in 891 s (135 of 34,513 compare points rest on 20,000 random cycles rather
+than a proof, as before). So the full sign-off of release 1.0 is SIGNOFF
+OPEN when it runs alone, and the failure under load is listed as a weakness
+of the sign-off run: ``make signoff`` should have the machine to itself.
+
 Sign-off figures of this layout, the slow corner in func unless stated:
 
 .. list-table::

@@ -38,6 +38,12 @@ the sign-off configuration, the pending rows and the documents.
     SIGNOFF OPEN lipari_demod (not signed off): 27 passed; open: slack,
     electrical; not applicable: frozen, rebuilt, levels, faults, record
 
+At the tag itself the full sign-off, run beside a CI run, failed `rtl`
+once: it paired the registers differently and took twice as long. The same
+check alone at the tag, on an idle machine, passed 7 of 7 items, as it did in
+both runs before, so `make signoff` should have the machine to itself
+(`runs/release_1_0.rst`).
+
 The run record is `runs/release_1_0.rst`. The hand-off views are in
 `build/flow/handoff/` with their manifest (14 views), and are not committed.
 
