@@ -54,7 +54,8 @@ CTS_KEY := $(call key,flow/settings_route.tcl flow/cts.tcl flow/repair.tcl,$(STI
 GROUTE_KEY := $(call key,flow/groute.tcl,$(CTS_KEY))
 DROUTE_KEY := $(call key,flow/droute.tcl,$(GROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl,$(DROUTE_KEY))
-FINISH_KEY := $(call key,flow/finish.tcl,$(ECO_KEY))
+TOUCHUP_KEY := $(call key,flow/touchup.tcl flow/eco.tcl,$(ECO_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl,$(TOUCHUP_KEY))
 GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
 PYTHON_EXE ?= python3
@@ -63,7 +64,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute eco finish gds flow check-floorplan signoff-early layout-picture congestion-map
+.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup finish gds flow check-floorplan signoff-early layout-picture congestion-map
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -75,6 +76,7 @@ cts: $(STAMPS)/cts.$(CTS_KEY)
 groute: $(STAMPS)/groute.$(GROUTE_KEY)
 droute: $(STAMPS)/droute.$(DROUTE_KEY)
 eco: $(STAMPS)/eco.$(ECO_KEY)
+touchup: $(STAMPS)/touchup.$(TOUCHUP_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 flow: place
@@ -166,7 +168,35 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_B
 	done
 	rm -f $(STAMPS)/eco.* && touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
+# Post-route touch-up on the ECO's database (flow/touchup.tcl): the clock roots split to the fanout limit, SRAM
+# inputs buffered beside the pin and standard-cell nets buffered beside the driver where they are over 90% of
+# their slew limit, and data nets split where antenna diodes take them over the fanout limit; then the ECO's
+# repair step for setup at slow in func, its hold step in every mode and corner, routing, antennas and the
+# reports. Setup is repaired in func alone: the paths left near the limit are the lane FIR's
+# and the bank collars', which func and mbist share, and a round in mbist found nothing failing, repaired inside
+# the margin and lost 0.157 ns when legalization moved its new buffers (runs/post_route_touchup.rst).
+TOUCHUP_STEP = INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/eco.tcl
+$(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW_BUILD)/9_touchup.odb)
+	cp $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_touchup.odb
+	for corner in slow typ fast; do \
+	    ECO_STEP=extract MODE=func CORNER=$$corner $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_extract_$$corner.log || exit 1; \
+	done
+	MODE=func CORNER=slow INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/touchup.tcl 2>&1 | tee $(LOGS)/9_touchup.log
+	MODE=func CHECK=max CORNER=slow ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_setup_func.log
+	for mode in func shift capture; do \
+	    for corner in slow typ fast; do \
+	        MODE=$$mode CHECK=min CORNER=$$corner ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_hold_$${mode}_$$corner.log || exit 1; \
+	    done; \
+	done
+	ECO_STEP=route MODE=func CORNER=slow $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_route.log
+	ECO_STEP=antenna MODE=func CORNER=slow $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_antenna.log
+	for corner in slow typ fast; do \
+	    ECO_STEP=report MODE=func CORNER=$$corner $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_report_$$corner.log || exit 1; \
+	done
+	ECO_STEP=report MODE=mbist CORNER=slow $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_report_mbist.log
+	rm -f $(STAMPS)/touchup.* && touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
 	rm -f $(STAMPS)/finish.* && touch $@
 
@@ -198,6 +228,16 @@ clock-tree-report: cts
 	status=0; \
 	for corner in slow fast; do \
 	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_tree_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# The same report on the routed database of the touch-up, with its extraction at each corner
+.PHONY: clock-tree-report-routed
+clock-tree-report-routed: touchup
+	status=0; \
+	for corner in slow fast; do \
+	    CLOCK_ODB=$(FLOW_BUILD)/9_touchup.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
+	        $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_tree_routed_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
 

@@ -35,9 +35,10 @@ so every stage up to the ECO was the release run's own:
    reports with the platform's extraction.
 
 The database of the ECO stayed as it was, so a change to the touch-up reran
-only this stage and the ones after it. The result below made setup worse, so
-the stage was taken out of the flow again (the revert after ``0fe6599``) and
-the flow is that of release 1.0.
+only this stage and the ones after it. The first two versions below made setup
+worse, so the stage was taken out of the flow again (the revert after
+``0fe6599``). The third version, which makes its electrical changes itself and
+leaves the resizer only setup and hold, is the flow's touch-up stage now.
 
 First trial: a setup session in mbist as well
 ---------------------------------------------
@@ -133,3 +134,105 @@ What the next attempt needs, from these two trials:
 
 The ECO stage changes with the first two points, so the next run restarts
 at the ECO (2 h 40 min on this machine before the GDS and sign-off).
+
+Third version: electrical changes by the stage itself (in the flow)
+--------------------------------------------------------------------
+
+The third version (``flow/touchup.tcl``) keeps the clock split and replaces
+the resizer's slew, capacitance and fanout repair by changes of its own, each
+with a margin against the diodes of the antenna rounds that follow:
+
+* each SRAM input over 90% of the views' tightest input limit (0.5952 ns at
+  slow) gets a ``sg13g2_buf_4`` on that pin alone, 50 um from the pin towards
+  its driver, just outside the macro's 40 um halo (46 pins);
+* with the design's slew limit at 90% of the library's (2.26 ns), each
+  standard-cell net over its slew or capacitance limit gets a ``sg13g2_buf_8``
+  beside its driver (13 nets);
+* each data net with more than 8 pins, antenna diodes counted, is split along
+  its wider spread into groups of at most 8 pins, each behind a
+  ``sg13g2_buf_4`` at the group's centre (23 buffers), so that the resizer,
+  which counts diodes as loads, finds no fanout to repair.
+
+The resizer's commands stay in the later sessions: after database edits in the
+same session, ``insert_buffer`` stopped on its parasitics state (EST-0104), and
+``repair_timing`` crashed in the global router's callback unless
+``repair_design`` had run first in that session. The stage then runs the ECO's
+repair step for setup at slow in func (its ``repair_design`` found nothing
+left: 4 buffers, 1 resize and 12 pin swaps by ``repair_timing``, +0.011 ns on
+placement estimates of the changed nets), the ECO's hold step in func, shift
+and capture at the three corners (9 hold buffers, all in func), routing of
+2,688 nets (23 min), three antenna rounds (30, 1 and 0 nets, 44 min) and the
+reports. Legalization found no room for two of the macro input buffers with
+the unchanged cells locked; the cells within 25 um of them (111) were then left
+free to move, and their nets were rerouted with the others. The stage took
+1 h 44 min on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, after routing and extraction (flow figures)
+     - Release 1.0
+     - Touch-up, third version
+   * - setup at slow, func
+     - -0.020 ns, 2 endpoints
+     - -0.020 ns, 3 endpoints, TNS -0.044 ns
+   * - setup at slow, mbist
+     - -0.011 ns
+     - -0.014 ns, 1 endpoint
+   * - setup at typical and fast, func
+     - +0.720, +0.936 ns
+     - +0.720, +0.936 ns
+   * - hold at slow, typical, fast (func)
+     - +0.037, +0.025, +0.010 ns
+     - +0.048, +0.045, +0.024 ns
+   * - slew lines at slow, pads aside
+     - 19
+     - 3 (``fanout34372/A`` 2.60 and ``fanout34369/A`` 2.53 against 2.51 ns,
+       bank 5's ``A_DIN[15]`` at 0.60 ns)
+   * - capacitance lines, pads aside
+     - 1
+     - 0
+   * - clock buffers over the fanout limit (diodes aside)
+     - 4
+     - 0
+
+The worst path in func is the one of release 1.0 in a new form:
+``bist_mode_after``, whose clock arrives at 4.32 ns, to the write address of
+bank 6's collar, whose clock arrives at 4.04 ns. It now passes through
+``place25786`` (``sg13g2_buf_2``, 0.255 pF routed, 0.77 ns) and the fanout
+group buffer ``touchup_group_1`` (``sg13g2_buf_4``, 0.265 pF routed, 0.70 ns):
+the setup session saw both group nets as placement estimates, much shorter
+than their routes. The 0.28 ns between the two clocks is the routed tree's
+imbalance (``runs/release_1_0.rst``).
+
+Trial: balancing the core register tree after routing (not adopted)
+---------------------------------------------------------------------
+
+The routed core register skew is 0.700 ns at slow against 0.40 ns. With the
+release layout's extraction, the registers of the ungated trunk arrive 0.33 to
+0.48 ns earlier than the tree stage estimated, and those of the bank and pilot
+collars' gated read clocks 0.08 to 0.17 ns later (4.49 to 4.55 ns against a
+mean of 4.12 ns). A balance step on the extracted wires (``flow/rebalance.tcl``,
+not sourced by the flow) was tried as part of the touch-up, in a copy of the
+build folder and beside the third version:
+
+* it chose the 0.34 ns window (the target less 0.06 ns) that left the fewest
+  registers outside (3.949 to 4.289 ns: 222 early, 847 late);
+* it took out 31 balance cells of the tree stage above late registers whose
+  earliest register stayed inside the window, added 8 delays ahead of tree
+  cells whose registers were all early, and lifted 7 early registers to a
+  buffer of their own.
+
+With the changed nets estimated from placement, the registers read 3.815 to
+4.323 ns (0.508 ns) and setup -0.064 ns, hold -0.53 ns on 43 endpoints. The
+setup repair strung 17 ``rebuffer`` cells on lane 0's FIR path and left it at
+-0.256 ns; the hold session at slow added 42 buffers, and the one at typical
+stopped when the legalizer found no room for one of its buffers (DPL-0036).
+The earliest registers after the step were bank 8's collar write registers at
+3.815 ns: their leaf buffer's input net had read 0.22 ns of wire delay
+extracted, and once a balance cell above it was taken out, the net was
+estimated from placement with almost none. A balance step on a routed tree
+judges the nets that it changes by estimates that miss exactly the detours it
+corrects, so the routed tree's balance has to come from the tree stage: clock
+wires estimated as they are routed, or a rebuild of the tree from the routed
+trunk's extraction.
