@@ -236,3 +236,58 @@ judges the nets that it changes by estimates that miss exactly the detours it
 corrects, so the routed tree's balance has to come from the tree stage: clock
 wires estimated as they are routed, or a rebuild of the tree from the routed
 trunk's extraction.
+
+Trial: a second pass of the ECO's steps after the touch-up (stopped)
+--------------------------------------------------------------------
+
+A second pass of the ECO's repair, hold, routing, antenna and report steps on
+the touched-up layout, in a copy of the build folder, was meant to let the
+setup repair see the routed wires of the fanout groups. Its setup session read
+-0.020 ns before repair. The touch-up's own antenna rounds had left four data
+nets with 9 to 11 pins, diodes counted (``place25774``, ``touchup_detour_4``,
+``fanout34393``, ``touchup_detour_12``), and the ECO's ``repair_design`` split
+them again, one buffer moving 103 um in legalization; after ``repair_timing``
+the session read -0.139 ns on three endpoints and -0.136 ns of hold. The run
+was stopped in its hold sessions. Any pass of the ECO's repair step has to
+follow the touch-up's fanout split on the nets as the last antenna round left
+them.
+
+Sign-off of the third version
+-----------------------------
+
+``make signoff`` at ``0262aba``, in the build folder of the release run (the
+stages up to the ECO have the same inputs and were kept), ran the touch-up,
+the finish, the GDS and the final batch:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lipari_demod (not signed off): 28 passed; open: slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults
+
+   OPEN  slack        76 of 78 items passed
+     fail setup/func/slow_1p08V_125C: -0.01991 ns, bist_mode_after/Q to
+       g_bank[6].u_collar.write_address[6]/D; 3 of 23068 endpoints miss
+     fail setup/mbist/slow_1p08V_125C: -0.014141 ns, lane 0 FIR
+       operand_second[17]/Q to partial_q[21]/D; 1 of 23050 endpoints miss
+   OPEN  electrical   33 of 37 items passed
+     fail slew/{func,shift,capture,mbist}/slow_1p08V_125C: 3 pins over;
+       fanout34372/A 2.599 ns, fanout34369/A 2.529 ns (at most 2.507),
+       g_bank[5] A_DIN[15] 0.598 ns (at most 0.595)
+   PASS  record       22 of 22 items passed (within 2% of release 1.0's)
+
+Hold is met at every mode and corner, +0.024 ns at least; DRC 0 markers,
+LVS 25 of 25; IR 0.49% at 102.1 mW and 0.54% at 112.2 mW (memory BIST);
+81,785 standard cells, 57.6% routed utilization, 4.939 m of signal wire. The
+own scripts: handoff 14 views, xcheck 4 of 4, check-layout all pass (1,231
+hold buffers, 1.48%; scan wire 4.17%), the tree stage's skew 0.329 ns, the
+routed skew 0.710 ns (``make clock-tree-report-routed``, fails against
+0.40 ns). ``make scan-shift`` stopped at its 240 s simulation limit, in the
+batch and once more alone, after loading every pattern correctly; its flush
+of 3,210 cycles needs about 300 s on this netlist, and with the limit at 600 s
+it passed in 330 s, its self-test failing as it must.
+
+The two pins on ``net34372`` sit on a 2 mm net driven by ``fanout34373``
+(``sg13g2_buf_2``) that case analysis holds at 0 in func, and the touch-up
+skips nets held constant, as the ECO's detour buffering does; sign-off judges
+their slew in every mode. Bank 5's ``A_DIN[15]`` was under 90% of its limit
+before the touch-up and reached 0.598 ns after its antenna rounds.

@@ -24,3 +24,4 @@ loop_retime_cts,clock tree and hold repair (trial),,,2508.48 x 2109.24,5.291,,,+
 loop_retime_groute,global route with repair (trial),,,2508.48 x 2109.24,5.291,,0 (route),-0.911,-0.911,-36.2,,not routed,lane_loop_retiming.rst
 release_1_0,sign-off of the routed layout (func at slow),81630,1384148,2508.48 x 2109.24,5.291,57.54,,-0.020,-0.020,-0.031,+0.010,0,release_1_0.rst
 touchup_trial,post-route touch-up after the ECO (trial),,,2508.48 x 2109.24,5.291,,,-0.591,-0.591,-8.594,+0.010,0,post_route_touchup.rst
+touchup_3,post-route touch-up after the ECO (in the flow),81785,1386120,2508.48 x 2109.24,5.291,57.58,,-0.020,-0.020,-0.044,+0.024,0,post_route_touchup.rst

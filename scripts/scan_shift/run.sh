@@ -29,7 +29,7 @@ done
 start=$(date +%s)
 full=${SCAN_SHIFT_FULL:-0}
 out=${SCAN_SHIFT_OUT:-build/scanshift}/$(basename "$netlist" .v)
-sim_timeout=${SCAN_SHIFT_TIMEOUT:-240}
+sim_timeout=${SCAN_SHIFT_TIMEOUT:-600}
 if [ "$full" = 1 ]; then
     out=${out}_full
     sim_timeout=${SCAN_SHIFT_TIMEOUT:-900}

@@ -10,14 +10,43 @@ IEEE 1149.1 TAP.
 
 ![Layout of release 1.0](runs/lipari_layout.png)
 
-The picture is the GDS of release 1.0, with seal ring and fill, rendered by
-`make layout-render` (`scripts/layout_render.py`).
+The picture is the GDS of the current layout (the touch-up run of `0262aba`,
+below), with seal ring and fill, rendered by `make layout-render`
+(`scripts/layout_render.py`).
 
-The design is **not signed off**. Release 1.0 gives SIGNOFF OPEN: 27 checks
-pass, and setup at the slow corner (-0.020 ns on two endpoints) and the
-electrical limits (19 core pins over their slew limit, one buffer over its
-capacitance limit, four clock buffers over the fanout limit) stay open, each
-with its row in `signoff/pending`.
+The design is **not signed off**. The current layout gives SIGNOFF OPEN: 28
+checks pass, and setup at the slow corner (-0.020 ns on three endpoints in
+func, -0.014 ns on one in mbist) and the slew limit of three core pins stay
+open, each with its row in `signoff/pending`. Release 1.0 (tag `v1.0`) is the
+layout before the touch-up, also SIGNOFF OPEN, with 19 slew pins, one
+capacitance and four fanout items open.
+
+## Current layout: the post-route touch-up
+
+`0262aba` adds a touch-up stage after the post-route ECO (`flow/touchup.tcl`,
+`make touchup`, `runs/post_route_touchup.rst`). On the ECO's routed and
+extracted database it gives each clock root of a small gated branch a twin
+(fanout 16 to 8), buffers the SRAM inputs and the standard-cell nets that are
+over 90% of their slew limit, splits the data nets that antenna diodes take
+over the fanout limit, and then runs the ECO's setup, hold, routing, antenna
+and report steps. The layout was built by `make signoff` at `0262aba` in the
+build folder of the release run, whose stages up to the ECO have the same
+inputs and were kept; the touch-up took 1 h 44 min and the final batch 62 min.
+Its sign-off:
+
+    SIGNOFF OPEN lipari_demod (not signed off): 28 passed; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+Against release 1.0, the electrical items fall from 19 slew pins, one
+capacitance and four fanout items to three slew pins; setup at slow is
+unchanged in func (-0.020 ns) and 3 ps worse in mbist; hold improves from
++0.010 to +0.024 ns at least. `make scan-shift` stopped at its 240 s
+simulation limit in the final batch and once more alone: its flush of 3,210
+cycles on the final netlist's shift cone needs about 300 s here. With the
+limit at 600 s it passed in 330 s, its self-test failing as it must. Two
+further trials, a balance of the core register tree on the extracted wires and
+a second pass of the ECO's steps, made timing worse and were stopped
+(`runs/post_route_touchup.rst`).
 
 ## Release 1.0
 
@@ -49,37 +78,38 @@ The run record is `runs/release_1_0.rst`. The hand-off views are in
 
 ## Targets and results
 
-The figures in this table come from release 1.0: the layout of the release
-run of `81c30e3` and its sign-off at `db2d743` (`runs/release_1_0.rst`,
-`runs/signoff.csv`). Rows that name another run say so.
+The figures in this table come from the current layout: the touch-up run of
+`0262aba` and its `make signoff` at that commit (`runs/post_route_touchup.rst`).
+`runs/signoff.csv` holds the figures recorded at release 1.0, which this run's
+`record` check found within 2%. Rows that name another run say so.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -0.020 ns in func (`bist_mode_after` to bank 1's collar `write_sample[11]`), -0.011 ns in mbist (lane 0's FIR `operand_second[17]` to `partial_q[21]`), 2 of 23,068 endpoints; typical +0.720 ns, fast +0.936 ns; second pass -0.446 ns | sign-off `slack` |
-| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.010 ns at least | sign-off `slack` |
-| Scan shift and capture at 25 MHz | met | setup +1.930 ns at slow, hold +0.046 ns (shift) and +0.010 ns (capture) at fast | sign-off `slack` |
+| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | -0.020 ns in func (`bist_mode_after` to bank 6's collar `write_address[6]`), -0.014 ns in mbist (lane 0's FIR `operand_second[17]` to `partial_q[21]`), 3 of 23,068 endpoints, TNS -0.044 ns; typical +0.720 ns, fast +0.936 ns; release 1.0 -0.020 ns on 2 endpoints | sign-off `slack` |
+| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.024 ns at least | sign-off `slack` |
+| Scan shift and capture at 25 MHz | met | setup +2.140 ns at slow, hold +0.048 ns (shift) and +0.024 ns (capture) at fast | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
-| Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 54,488 logic cells, 113,412 with synthesis buffers; 81,630 standard cells placed and routed | sign-off `size`, `placement` |
-| Utilization, at global placement before the clock tree | 53% +-1 | 53.82% placed; 57.5% routed (sign-off figure), with the tree, repair and hold buffers, reported and not judged | `make check-layout`, sign-off `placement` |
-| Core register skew at slow (specification, Clock trees) | 0.40 ns | 0.329 ns at the tree stage with placement estimates (0.268 ns at fast); 0.700 ns routed and extracted (0.361 ns at fast), **missed** | `make clock-tree-report`, `scripts/clock_tree_report.tcl` on the ECO's database |
+| Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 54,488 logic cells, 113,412 with synthesis buffers; 81,785 standard cells placed and routed | sign-off `size`, `placement` |
+| Utilization, at global placement before the clock tree | 53% +-1 | 53.82% placed; 57.6% routed (sign-off figure), with the tree, repair and hold buffers, reported and not judged | `make check-layout`, sign-off `placement` |
+| Core register skew at slow (specification, Clock trees) | 0.40 ns | 0.329 ns at the tree stage with placement estimates (0.268 ns at fast); 0.710 ns routed and extracted (0.349 ns at fast), **missed** | `make clock-tree-report`, `make clock-tree-report-routed` |
 | Core aspect ratio, die | at most 1.2, die goal at most 10,145,254 um2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
 | Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside; fill on Activ, poly and Metal2 in bands along its west and south sides (density windows) | `make check-layout`, `make gds` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
-| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.925 m), no signal above | sign-off `routing`, `runs/route_first.rst` |
+| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.939 m), no signal above | sign-off `routing`, `runs/route_first.rst` |
 | Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run | sign-off `bench` |
 | Bench runs on the synthesized and the final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Final netlist against the synthesized one, and against the RTL | equal | pass, 6 of 6 and 7 of 7 items | sign-off `equiv`, `rtl` |
 | Structure and clock-domain crossings | clean | pass, every crossing listed (after the FIFO entry of `db2d743`) | sign-off `structure`, `crossings` |
 | Line and branch coverage | 90% | 98.54% lines, 96.04% branches | sign-off `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 (one equivalent) and 18 of 20 | sign-off `mutants` |
-| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | slot-end peak 0.49% at 102.0 mW, memory BIST 0.54% at 112.2 mW, the heavier case (both worst on VSS) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
+| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | slot-end peak 0.49% at 102.1 mW, memory BIST 0.54% at 112.2 mW, the heavier case | sign-off `power`, `ir`, `make signoff-ir-mbist` |
 | Scan chains | 16 within 2% | 16 chains of 633 to 634 flops (0.16%), one lockup latch; all flushed on the final netlist with the hand-off chain description | `make scan-shift`, `make check-layout` |
-| Scan wire share | under 5% | 4.18% (206,041 of 4,925,156 um) | `make check-layout` |
-| Hold buffers | under 8% of cell area | 1,222 buffers, 1.47% | `make check-layout` |
-| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.009 ns soft-bit port, 0.939 ns JTAG | sign-off `clocks`, `make check-layout` |
+| Scan wire share | under 5% | 4.17% (206,156 of 4,938,933 um) | `make check-layout` |
+| Hold buffers | under 8% of cell area | 1,231 buffers, 1.48% | `make check-layout` |
+| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.009 ns soft-bit port, 0.930 ns JTAG | sign-off `clocks`, `make check-layout` |
 | Clock pin slew | 150 ps at typical | 59 ps at most | sign-off `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 19 core pins over their slew limit at slow (2.93 against 2.51 ns on one net, `A_BIST_EN` of banks 8 and 9 at 1.25 against 1.00 ns, 15 SRAM inputs up to 0.66 against 0.60 ns), one buffer at 309 against 300 fF, four clock buffers with a fanout of 16 against 8, **open** | sign-off `electrical` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 3 core pins over their slew limit at slow in every mode (the inputs of `fanout34372` and `fanout34369` at 2.60 and 2.53 against 2.51 ns, bank 5's `A_DIN[15]` at 0.598 against 0.595 ns); capacitance and fanout met; release 1.0 had 19 slew pins, one capacitance and four fanout items, **open** | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass (no short, no open, no router marker) | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (the kit's extra rules not run); LVS passes, 25 of 25 items | sign-off `drc`, `lvs` |
 
@@ -92,7 +122,9 @@ name, floorplan with pad ring, macro stacks and keep-out, power grid with
 every supply pad feeding the core grid, scan flip-flop replacement,
 placement, scan chain stitching, clock trees balanced through the clock
 gates, repair after the tree and at global route, global and detailed
-routing with antenna repair, the post-route ECO stage, fill cells, the GDS
+routing with antenna repair, the post-route ECO stage, the post-route
+touch-up (clock roots within the fanout limit, capacitance and fanout met,
+slew down to three pins), fill cells, the GDS
 with seal ring and metal fill, the hand-off views with the scan chain
 description and a manifest, the scan shift simulation of the final netlist
 with the chain description, the congestion map, the layout render, and
@@ -100,20 +132,31 @@ release 1.0 with its sign-off. The clock pin slew and the IR drop of both
 cases, open in the second pass, pass on release 1.0.
 
 Open:
-- Setup at the slow corner: -0.020 ns on two endpoints (`signoff/pending`).
-- Electrical: 19 core pins over their slew limit, most of them SRAM inputs
-  pushed just over 0.60 ns by the antenna diodes of the ECO's last rounds,
-  one buffer over its capacitance limit, and four clock tree roots of gated
-  branches with 16 loads (`signoff/pending`). A post-route touch-up after
-  the ECO's antenna rounds was tried on the release layout
-  (`runs/post_route_touchup.rst`): it split the four clock roots and brought
-  the core slew lines from 19 to 8 and the capacitance lines to 0, but a
-  fanout buffer that its repair inserted on a net whose antenna diodes it
-  counted as loads took setup at slow to -0.591 ns. It is not in the flow.
-- Core register skew after routing: 0.700 ns at slow against the 0.40 ns
-  target (0.329 ns at the tree stage with placement estimates). The latest
-  registers are the pilot collars' read registers and the earliest the front
-  end's, so the routed tree is not balanced as the tree stage estimated it.
+- Setup at the slow corner: -0.020 ns on three endpoints in func and
+  -0.014 ns on one in mbist (`signoff/pending`). The worst path runs from
+  `bist_mode_after` (clock at 4.32 ns) to bank 6's collar write address
+  (4.04 ns) through a fanout group buffer of the touch-up, whose routed net
+  (0.265 pF) the setup session saw as a short placement estimate. The ECO's
+  setup repair cannot simply run again: its `repair_design` splits the nets
+  that the touch-up's antenna rounds left with more than 8 pins, diodes
+  counted, and a second pass tried so read -0.139 ns
+  (`runs/post_route_touchup.rst`).
+- Electrical: three core pins over their slew limit at slow in every mode
+  (`signoff/pending`): two buffer inputs at 2.60 and 2.53 ns against 2.51 ns
+  on a 2 mm net that case analysis holds constant in func, which the
+  touch-up's buffering rule skips, and bank 5's `A_DIN[15]` at 0.598 against
+  0.595 ns after the touch-up's antenna rounds. The next touch-up pass should
+  buffer constant nets too and split diode-heavy nets after the last antenna
+  round.
+- Core register skew after routing: 0.710 ns at slow against the 0.40 ns
+  target (0.329 ns at the tree stage with placement estimates;
+  `make clock-tree-report-routed` fails on it). The trunk's registers arrive
+  up to 0.43 ns earlier than the tree stage estimated and the collars' gated
+  read clocks up to 0.17 ns later. A balance step on the routed tree
+  (`flow/rebalance.tcl`, not in the flow) judged the nets it changed by
+  placement estimates that miss the detours it corrected, and made setup and
+  hold worse; the balance has to come from the tree stage, with clock wires
+  estimated as they are routed.
 - Signals are routed on Metal2 to Metal5 only. On TopMetal1 the router left
   140 markers over the banks after 15 passes (`runs/route_first.rst`), and
   TopMetal1 open to signals made the north read bus worse at global route
@@ -196,12 +239,14 @@ and `signoff run --early` on the placed database.
 | `make bench` | runs the top-level bench locally (`tb/run.sh`) |
 | `make units` | runs the unit benches under `tests/` |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `finish` | the physical flow, one database per stage in `build/flow/` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `finish` | the physical flow, one database per stage in `build/flow/` |
 | `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`) |
+| `make touchup` | the post-route touch-up after the ECO's antenna rounds (`build/flow/9_touchup.odb`) |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, the constraints of every mode, the scan chain description and a manifest in `build/flow/handoff/`; fails on a missing or empty view |
-| `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast (`build/flow/clock_tree_*.rpt`) |
+| `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast on the tree stage's database (`build/flow/clock_tree_*.rpt`) |
+| `make clock-tree-report-routed` | the same on the touch-up's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make check-layout` | hold buffers, scan wire share, port register skew and the floorplan items on the final database, and the utilization on the stitched database (the routed figure reported beside it) |
 | `make scan-shift` | flushes patterns through all 16 chains of the final netlist with the chain description, and checks that no macro enable toggles during shift (Icarus) |

@@ -34,7 +34,7 @@ The script prints each step, one line per chain for each run and a final
 
 | Variable | Default | Effect |
 |---|---|---|
-| `SCAN_SHIFT_TIMEOUT` | 240 s (900 s with `SCAN_SHIFT_FULL`) | wall-clock limit of each simulation |
+| `SCAN_SHIFT_TIMEOUT` | 600 s (900 s with `SCAN_SHIFT_FULL`) | wall-clock limit of each simulation; the 3,210 cycles on the 24,000-instance shift cone of the final netlist take about 300 s |
 | `SCAN_SHIFT_FULL` | 0 | 1 simulates every cell of the netlist instead of the shift cone |
 | `SCAN_SHIFT_TAP_RESET` | `pulsed` | `held` keeps `jtag_trst_n` low for the whole run, and `held pulsed` runs both |
 | `SCAN_SHIFT_OUT` | `build/scanshift` | output folder |
