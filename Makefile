@@ -55,7 +55,9 @@ GROUTE_KEY := $(call key,flow/groute.tcl,$(CTS_KEY))
 DROUTE_KEY := $(call key,flow/droute.tcl,$(GROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl,$(DROUTE_KEY))
 TOUCHUP_KEY := $(call key,flow/touchup.tcl flow/eco.tcl,$(ECO_KEY))
-FINISH_KEY := $(call key,flow/finish.tcl,$(TOUCHUP_KEY))
+TRIM_KEY := $(call key,flow/trim.tcl,$(TOUCHUP_KEY))
+TRIM2_KEY := $(call key,flow/trim.tcl flow/trim_names.tcl,$(TRIM_KEY) second pass)
+FINISH_KEY := $(call key,flow/finish.tcl,$(TRIM2_KEY))
 GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
 PYTHON_EXE ?= python3
@@ -64,7 +66,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup finish gds flow check-floorplan signoff-early layout-picture congestion-map
+.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup trim trim2 finish gds flow check-floorplan signoff-early layout-picture congestion-map
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -77,6 +79,8 @@ groute: $(STAMPS)/groute.$(GROUTE_KEY)
 droute: $(STAMPS)/droute.$(DROUTE_KEY)
 eco: $(STAMPS)/eco.$(ECO_KEY)
 touchup: $(STAMPS)/touchup.$(TOUCHUP_KEY)
+trim: $(STAMPS)/trim.$(TRIM_KEY)
+trim2: $(STAMPS)/trim2.$(TRIM2_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 flow: place
@@ -196,7 +200,40 @@ $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW
 	ECO_STEP=report MODE=mbist CORNER=slow $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_report_mbist.log
 	rm -f $(STAMPS)/touchup.* && touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
+# Trim on the touch-up's routed database (flow/trim.tcl): gates on the paths under 0.08 ns of slack sized with
+# the extracted wires, in func and then mbist, SRAM inputs over 85% of their slew limit buffered at the pin and
+# standard-cell nets over 90% of theirs, constant nets included, buffered beside the driver; then the ECO's
+# routing, antenna and report steps. The second pass repeats the same steps on the first pass's routed and
+# extracted database: the first pass's 2,300 rerouted nets moved some untouched paths by up to 0.16 ns
+# (runs/post_route_trim.rst), and the second pass sizes on those routes with far fewer changes. Ahead of it the
+# first pass's buffers take the prefix trim1_ (flow/trim_names.tcl), so that the second pass can use its names.
+# $(1): database in, $(2): database out, $(3): log name, $(4): a step after the copy
+define trim_pass
+	cp $(FLOW_BUILD)/$(1) $(FLOW_BUILD)/$(2)
+	$(4)
+	rm -f $(FLOW_BUILD)/9_trim_before.tcl
+	ECO_STEP=extract MODE=func CORNER=slow INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_extract_slow.log
+	for mode in func mbist; do \
+	    TRIM_STEP=size MODE=$$mode INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/trim.tcl 2>&1 | tee $(LOGS)/$(3)_size_$$mode.log || exit 1; \
+	done
+	TRIM_STEP=edit MODE=func INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/trim.tcl 2>&1 | tee $(LOGS)/$(3)_edit.log
+	ECO_STEP=route MODE=func CORNER=slow INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_route.log
+	ECO_STEP=antenna MODE=func CORNER=slow INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_antenna.log
+	for corner in slow typ fast; do \
+	    ECO_STEP=report MODE=func CORNER=$$corner INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_report_$$corner.log || exit 1; \
+	done
+	ECO_STEP=report MODE=mbist CORNER=slow INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_report_mbist.log
+endef
+
+$(STAMPS)/trim.$(TRIM_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FLOW_BUILD)/9_trim.odb)
+	$(call trim_pass,9_touchup.odb,9_trim.odb,9_trim)
+	rm -f $(STAMPS)/trim.* && touch $@
+
+$(STAMPS)/trim2.$(TRIM2_KEY): $(STAMPS)/trim.$(TRIM_KEY) $(call missing,$(FLOW_BUILD)/9_trim2.odb)
+	$(call trim_pass,9_trim.odb,9_trim2.odb,9_trim2,INPUT_ODB=9_trim2.odb OUTPUT_ODB=9_trim2.odb $(OPENROAD) flow/trim_names.tcl 2>&1 | tee $(LOGS)/9_trim2_names.log)
+	rm -f $(STAMPS)/trim2.* && touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
 	rm -f $(STAMPS)/finish.* && touch $@
 
@@ -231,12 +268,12 @@ clock-tree-report: cts
 	done; \
 	exit $$status
 
-# The same report on the routed database of the touch-up, with its extraction at each corner
+# The same report on the routed database of the trim's second pass, with its extraction at each corner
 .PHONY: clock-tree-report-routed
-clock-tree-report-routed: touchup
+clock-tree-report-routed: trim2
 	status=0; \
 	for corner in slow fast; do \
-	    CLOCK_ODB=$(FLOW_BUILD)/9_touchup.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(FLOW_BUILD)/9_trim2.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
 	        $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_tree_routed_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
