@@ -227,36 +227,32 @@ Open items
 ----------
 
 These items are open in the sign-off of release 1.0 and of the current
-layout, the post-route touch-up of ``0262aba`` (``signoff/pending``).
+layout, the post-route trim of ``a0be792`` (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.0 (sign-off)
-     - Current layout (sign-off at ``0262aba``)
+     - Current layout (sign-off at ``a0be792``)
    * - setup at the slow corner
      - misses by 0.020 ns on two endpoints (bank 1's collar write register in
        func, lane 0's FIR in mbist), so 115.2 MHz is not assured at 1.08 V
        and 125 C by that margin; the typical and fast corners have 0.72 ns
        and 0.94 ns of slack
-     - misses by 0.020 ns on three endpoints in func (bank 6's collar write
-       address) and 0.014 ns on one in mbist (lane 0's FIR); typical and fast
-       as before
+     - misses by 0.033 ns on four endpoints in func and mbist (lane 0's
+       phase loop and FIR); typical and fast as before
    * - slew, capacitance and fanout
      - 19 core pins over their slew limit at slow: one internal net at
        2.93 ns against 2.51 ns, ``A_BIST_EN`` of banks 8 and 9 at 1.25 ns
        against 1.00 ns, and 15 SRAM data, address and write-enable pins up
        to 0.66 ns against 0.60 ns; one buffer at 309 fF against 300 fF; four
        clock buffers with 16 loads against a fanout of 8
-     - 3 core pins over their slew limit at slow: two buffer inputs at 2.60
-       and 2.53 ns against 2.51 ns on a net held constant in func, and bank
-       5's ``A_DIN[15]`` at 0.598 ns against 0.595 ns; capacitance and
-       fanout met
+     - met
    * - core register skew after routing
      - 0.700 ns at slow against the specification's 0.40 ns; it is within
        the setup figures above, which are computed with the routed clock
-     - 0.710 ns at slow, as before
+     - 0.713 ns at slow; within the setup figures above in the same way
    * - DRC extra rules
      - not run on the release GDS
      - not run

@@ -25,3 +25,5 @@ loop_retime_groute,global route with repair (trial),,,2508.48 x 2109.24,5.291,,0
 release_1_0,sign-off of the routed layout (func at slow),81630,1384148,2508.48 x 2109.24,5.291,57.54,,-0.020,-0.020,-0.031,+0.010,0,release_1_0.rst
 touchup_trial,post-route touch-up after the ECO (trial),,,2508.48 x 2109.24,5.291,,,-0.591,-0.591,-8.594,+0.010,0,post_route_touchup.rst
 touchup_3,post-route touch-up after the ECO (in the flow),81785,1386120,2508.48 x 2109.24,5.291,57.58,,-0.020,-0.020,-0.044,+0.024,0,post_route_touchup.rst
+trim_1,post-route trim first pass (flow figures),,,2508.48 x 2109.24,5.291,,,-0.084,-0.084,-0.333,+0.006,0 (router),post_route_trim.rst
+trim_2,post-route trim second pass (sign-off),81855,1387089,2508.48 x 2109.24,5.291,57.60,,-0.033,-0.033,-0.085,+0.019,0,post_route_trim.rst
