@@ -172,6 +172,20 @@ all pass (1,231 hold buffers, 1.47%; scan wire 4.17%), scan-shift passes in
 360 s, the tree stage's skew 0.329 ns, the routed skew 0.713 ns (fails
 against 0.40 ns).
 
+What the next run changes
+-------------------------
+
+* ``changed_nets`` of the ECO stage compares a cell's pins one by one when
+  its master and place are unchanged, so that a new pin buffer reroutes the
+  pin's net and not the whole macro.
+* Buffer removal is judged on routed wires (a route and extraction in the
+  loop), or left out.
+* The trim's SRAM input and detour buffering repeats, with other names, the
+  touch-up's loops (``flow/trim.tcl`` and ``flow/touchup.tcl``), and its
+  wire removal that of the ECO's repair step; they were copied so that the
+  stages before the trim kept their keys. With the first change, which
+  reruns the ECO anyway, they become shared procedures in the ECO's script.
+
 Clock arrival error of the placement estimates
 ----------------------------------------------
 
