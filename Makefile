@@ -203,10 +203,11 @@ $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW
 # Trim on the touch-up's routed database (flow/trim.tcl): gates on the paths under 0.08 ns of slack sized with
 # the extracted wires, in func and then mbist, SRAM inputs over 85% of their slew limit buffered at the pin and
 # standard-cell nets over 90% of theirs, constant nets included, buffered beside the driver; then the ECO's
-# routing, antenna and report steps. The second pass repeats the same steps on the first pass's routed and
-# extracted database: the first pass's 2,300 rerouted nets moved some untouched paths by up to 0.16 ns
-# (runs/post_route_trim.rst), and the second pass sizes on those routes with far fewer changes. Ahead of it the
-# first pass's buffers take the prefix trim1_ (flow/trim_names.tcl), so that the second pass can use its names.
+# routing, antenna and report steps. Only the nets whose pins changed are rerouted (143 in the first pass of
+# runs/post_route_trim.rst, where taking every net of a changed cell had rerouted 2,329). The second pass repeats
+# the same steps on the first pass's routed and extracted database, so that it sizes on the routes of the first
+# pass's edits and of the neighbours that their legalization moved. Ahead of it the first pass's buffers take
+# the prefix trim1_ (flow/trim_names.tcl), so that the second pass can use its names.
 # $(1): database in, $(2): database out, $(3): log name, $(4): a step after the copy
 define trim_pass
 	cp $(FLOW_BUILD)/$(1) $(FLOW_BUILD)/$(2)
@@ -217,12 +218,17 @@ define trim_pass
 	    TRIM_STEP=size MODE=$$mode INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/trim.tcl 2>&1 | tee $(LOGS)/$(3)_size_$$mode.log || exit 1; \
 	done
 	TRIM_STEP=edit MODE=func INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/trim.tcl 2>&1 | tee $(LOGS)/$(3)_edit.log
-	ECO_STEP=route MODE=func CORNER=slow INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_route.log
-	ECO_STEP=antenna MODE=func CORNER=slow INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_antenna.log
+	$(call eco_route,$(2),$(3))
+endef
+
+# The ECO's routing, antenna and report steps on a database: $(1) the database, $(2) the log name
+define eco_route
+	ECO_STEP=route MODE=func CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_route.log
+	ECO_STEP=antenna MODE=func CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_antenna.log
 	for corner in slow typ fast; do \
-	    ECO_STEP=report MODE=func CORNER=$$corner INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_report_$$corner.log || exit 1; \
+	    ECO_STEP=report MODE=func CORNER=$$corner INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_report_$$corner.log || exit 1; \
 	done
-	ECO_STEP=report MODE=mbist CORNER=slow INPUT_ODB=$(2) OUTPUT_ODB=$(2) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3)_report_mbist.log
+	ECO_STEP=report MODE=mbist CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_report_mbist.log
 endef
 
 $(STAMPS)/trim.$(TRIM_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FLOW_BUILD)/9_trim.odb)

@@ -8,14 +8,18 @@
 #
 # size  (one session a mode, func then mbist) Each endpoint under the target slack is taken in turn, worst first.
 #       The combinational cells and buffers of its path, the slowest stage first, are tried at each larger drive
-#       of the same function, and a buffer also without the buffer (its loads moved to its input net). A change
-#       is kept when the endpoint gains and the design's worst slack and slew violation count do not get worse;
-#       otherwise it is undone. The nets keep their extracted wires, so each sizing trial is judged on the
-#       routed load; a merged net takes a placement estimate until it is routed. Registers, clock cells, hold
-#       delay cells and macros keep their size.
+#       of the same function. A change is kept when the endpoint gains and the design's worst slack and slew
+#       violation count do not get worse; otherwise it is undone. The nets keep their extracted wires, so each
+#       trial is judged on the routed load. Registers, clock cells, hold delay cells and macros keep their size.
+#       Buffers are not taken out: a merged net can only be judged on a placement estimate, and on the first
+#       run of this stage such trials gained 0.08 ns on the estimate and lost it once routed (record of the
+#       post-route trim).
 # edit  SRAM inputs over 85% of their limit get a buffer on the pin alone, as in the touch-up; standard-cell nets
 #       over 90% of the slew limit, constant nets too, get a strong buffer beside the driver. The resized and
-#       new cells are legalized with the others locked, and the nets on them lose their wires.
+#       new cells are legalized with the others locked. The nets of new, resized and moved cells lose their
+#       wires, and of a cell that only had pins reconnected, such as a macro with a new pin buffer, only the
+#       nets of those pins do: taking every net of such a macro rerouted 188 to 348 nets for one pin, and moved
+#       untouched paths by up to 0.16 ns (record of the post-route trim).
 #
 # Routing, antenna repair and the reports follow in the ECO's steps. No hold repair runs after the edits: a
 # buffer ahead of an SRAM pin only adds delay, and sizing acts on paths that have no hold concern at their
@@ -47,7 +51,6 @@ foreach name {add_buffer toward legalize_buffers} {
 set trim_step $::env(TRIM_STEP)
 set state_file $build_dir/9_trim_before.tcl
 set target_slack 0.08
-set fanout_limit 8
 set time_limit 1500
 
 read_stage $build_dir/$::env(INPUT_ODB) slow
@@ -91,68 +94,44 @@ proc sizable {cell} {
     return 1
 }
 
-# Take a buffer out of a path when that gains
-# A buffer that repair put on a side load can cost a critical path more than the load it hides. The trial moves
-# the buffer's loads onto its input net, which then takes a placement estimate; the buffer is kept when the
-# endpoint gains too little, when the design's worst or total slack, slew or capacitance violations get worse,
-# or when the merged net would pass the fanout limit. The merged net's wire is rerouted after the edits.
-proc bypass {cell endpoint_pin slack} {
-    global fanout_limit
-    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
-        return 0
-    }
-    set name [get_full_name $cell]
-    set in_pin [get_pins $name/A]
-    set out_pin [get_pins $name/X]
-    set in_net [get_nets -quiet -of_objects $in_pin]
-    set out_net [get_nets -quiet -of_objects $out_pin]
-    if {$in_net eq "" || $out_net eq "" || [llength [get_ports -quiet -of_objects $in_net]] || [llength [get_ports -quiet -of_objects $out_net]]} {
-        return 0
-    }
-    if {[[sta::sta_to_db_net $in_net] getSigType] ne "SIGNAL" || [sta::pin_sim_logic_value $in_pin] ne "X"} {
-        return 0
-    }
-    set moved [get_pins -quiet -of_objects $out_net -filter "direction==input"]
-    set loads 0
-    foreach pin [concat [get_pins -quiet -of_objects $in_net -filter "direction==input"] $moved] {
-        if {[get_full_name $pin] eq "$name/A"} continue
-        if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            incr loads
+# Nets whose pins changed since the cell states were taken
+# Every net of a new, removed, resized or moved cell; of a cell that only had pins reconnected, the nets of those
+# pins, old and new. The pins of an unchanged master come in the same order, so they are compared one by one.
+proc changed_pin_nets {before} {
+    set nets {}
+    set now [cell_states]
+    dict for {name state} $now {
+        if {![dict exists $before $name]} {
+            foreach net [lrange $state 4 end] { dict set nets $net 1 }
+            continue
+        }
+        set old [dict get $before $name]
+        if {$old eq $state} continue
+        if {[lrange $old 0 3] ne [lrange $state 0 3] || [llength $old] != [llength $state]} {
+            foreach net [concat [lrange $old 4 end] [lrange $state 4 end]] { dict set nets $net 1 }
+            continue
+        }
+        foreach old_net [lrange $old 4 end] net [lrange $state 4 end] {
+            if {$old_net ne $net} {
+                dict set nets $old_net 1
+                dict set nets $net 1
+            }
         }
     }
-    if {$loads > $fanout_limit} {
-        return 0
+    dict for {name state} $before {
+        if {![dict exists $now $name]} {
+            foreach net [lrange $state 4 end] { dict set nets $net 1 }
+        }
     }
-    set worst [sta::worst_slack -max]
-    set total [sta::total_negative_slack -max]
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
-    foreach pin $moved {
-        disconnect_pin $out_net $pin
-        connect_pin $in_net $pin
+    set block [ord::get_db_block]
+    set changed {}
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+            lappend changed $net
+        }
     }
-    disconnect_pin $in_net $in_pin
-    est::estimate_parasitic_net $in_net
-    sta::delays_invalid
-    set trial [get_property $endpoint_pin slack_max]
-    if {$trial > $slack + 0.002 && [sta::worst_slack -max] >= min($worst, $trial) - 1e-4 \
-            && [sta::total_negative_slack -max] >= $total - 1e-4 \
-            && [sta::max_slew_violation_count] <= $slews && [sta::max_capacitance_violation_count] <= $caps} {
-        puts [format "Bypass: %s (%s) taken out, %s %.3f to %.3f ns" $name [get_property $cell ref_name] \
-            [get_full_name $endpoint_pin] $slack $trial]
-        delete_instance $cell
-        delete_net $out_net
-        return 1
-    }
-    connect_pin $in_net $in_pin
-    foreach pin $moved {
-        disconnect_pin $in_net $pin
-        connect_pin $out_net $pin
-    }
-    est::estimate_parasitic_net $in_net
-    est::estimate_parasitic_net $out_net
-    sta::delays_invalid
-    return 0
+    return $changed
 }
 
 if {$trim_step eq "size"} {
@@ -165,7 +144,6 @@ if {$trim_step eq "size"} {
     report_figures "trim before sizing ($::env(MODE))"
     set started [clock seconds]
     set kept 0
-    set bypassed 0
     set tried 0
     set done {}
     while {[clock seconds] - $started < $time_limit} {
@@ -199,12 +177,6 @@ if {$trim_step eq "size"} {
         set before_slack $slack
         foreach entry [lsort -real -decreasing -index 0 $stages] {
             set cell [lindex $entry 1]
-            if {[bypass $cell $endpoint_pin $slack]} {
-                set slack [get_property $endpoint_pin slack_max]
-                incr bypassed
-                if {$slack >= $target_slack} break
-                continue
-            }
             set original [get_property $cell ref_name]
             set best $original
             set best_slack $slack
@@ -233,7 +205,7 @@ if {$trim_step eq "size"} {
     if {[clock seconds] - $started >= $time_limit} {
         puts "Size: stopped at the time limit of $time_limit s"
     }
-    puts "Size: $kept cells resized in $tried trials, $bypassed buffers taken out, [dict size $done] endpoints taken"
+    puts "Size: $kept cells resized in $tried trials, [dict size $done] endpoints taken"
     report_figures "trim after sizing ($::env(MODE))"
     write_db $build_dir/$::env(OUTPUT_ODB)
     log_time "done"
@@ -296,7 +268,7 @@ if {$trim_step eq "edit"} {
     # Standard-cell nets over 90% of the slew limit, or over their capacitance limit, constant nets included
     # A net that case analysis holds constant in func still switches in the other modes, where sign-off judges its
     # slew too.
-    estimate_nets [changed_nets $before]
+    estimate_nets [changed_pin_nets $before]
     set_max_transition [expr {0.9 * 2.5074}] [current_design]
     tee -variable report -quiet { report_check_types -max_slew -max_capacitance -violators }
     set nets {}
@@ -332,7 +304,7 @@ if {$trim_step eq "edit"} {
 
     # Legalize the resized and new cells, and take the wires off their nets
     legalize_buffers $before
-    set changed [changed_nets $before]
+    set changed [changed_pin_nets $before]
     set rerouted 0
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
