@@ -57,7 +57,8 @@ ECO_KEY := $(call key,flow/eco.tcl,$(DROUTE_KEY))
 TOUCHUP_KEY := $(call key,flow/touchup.tcl flow/eco.tcl,$(ECO_KEY))
 TRIM_KEY := $(call key,flow/trim.tcl,$(TOUCHUP_KEY))
 TRIM2_KEY := $(call key,flow/trim.tcl flow/trim_names.tcl,$(TRIM_KEY) second pass)
-FINISH_KEY := $(call key,flow/finish.tcl,$(TRIM2_KEY))
+SKEW_KEY := $(call key,flow/useful_skew.tcl flow/trim.tcl,$(TRIM2_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl,$(SKEW_KEY))
 GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
 PYTHON_EXE ?= python3
@@ -66,7 +67,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup trim trim2 finish gds flow check-floorplan signoff-early layout-picture congestion-map
+.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup trim trim2 skew finish gds flow check-floorplan signoff-early layout-picture congestion-map
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -81,6 +82,7 @@ eco: $(STAMPS)/eco.$(ECO_KEY)
 touchup: $(STAMPS)/touchup.$(TOUCHUP_KEY)
 trim: $(STAMPS)/trim.$(TRIM_KEY)
 trim2: $(STAMPS)/trim2.$(TRIM2_KEY)
+skew: $(STAMPS)/skew.$(SKEW_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 flow: place
@@ -239,7 +241,16 @@ $(STAMPS)/trim2.$(TRIM2_KEY): $(STAMPS)/trim.$(TRIM_KEY) $(call missing,$(FLOW_B
 	$(call trim_pass,9_trim.odb,9_trim2.odb,9_trim2,INPUT_ODB=9_trim2.odb OUTPUT_ODB=9_trim2.odb $(OPENROAD) flow/trim_names.tcl 2>&1 | tee $(LOGS)/9_trim2_names.log)
 	rm -f $(STAMPS)/trim2.* && touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
+# Deliberate skew set by name on the trim's routed database (flow/useful_skew.tcl, each entry with its reason),
+# then the ECO's routing, antenna and report steps
+$(STAMPS)/skew.$(SKEW_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(FLOW_BUILD)/9_skew.odb)
+	cp $(FLOW_BUILD)/9_trim2.odb $(FLOW_BUILD)/9_skew.odb
+	ECO_STEP=extract MODE=func CORNER=slow INPUT_ODB=9_skew.odb OUTPUT_ODB=9_skew.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_skew_extract_slow.log
+	MODE=func INPUT_ODB=9_skew.odb OUTPUT_ODB=9_skew.odb $(OPENROAD) flow/useful_skew.tcl 2>&1 | tee $(LOGS)/9_skew.log
+	$(call eco_route,9_skew.odb,9_skew)
+	rm -f $(STAMPS)/skew.* && touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/skew.$(SKEW_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
 	rm -f $(STAMPS)/finish.* && touch $@
 
@@ -274,12 +285,12 @@ clock-tree-report: cts
 	done; \
 	exit $$status
 
-# The same report on the routed database of the trim's second pass, with its extraction at each corner
+# The same report on the routed database of the last stage before the finish, with its extraction at each corner
 .PHONY: clock-tree-report-routed
-clock-tree-report-routed: trim2
+clock-tree-report-routed: skew
 	status=0; \
 	for corner in slow fast; do \
-	    CLOCK_ODB=$(FLOW_BUILD)/9_trim2.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(FLOW_BUILD)/9_skew.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
 	        $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_tree_routed_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
