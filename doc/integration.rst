@@ -226,22 +226,24 @@ The receiver must also expect these behaviours of the detector:
 Open items
 ----------
 
-These items are open in the sign-off of release 1.0 and of the current
-layout, the post-route trim of ``a0be792`` (``signoff/pending``).
+These items are open in the sign-off of release 1.0, or in the project's own
+checks of the current layout, the skew-stage run of ``1e22316``
+(``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.0 (sign-off)
-     - Current layout (sign-off at ``a0be792``)
+     - Current layout (sign-off at ``1e22316``)
    * - setup at the slow corner
      - misses by 0.020 ns on two endpoints (bank 1's collar write register in
        func, lane 0's FIR in mbist), so 115.2 MHz is not assured at 1.08 V
        and 125 C by that margin; the typical and fast corners have 0.72 ns
        and 0.94 ns of slack
-     - misses by 0.033 ns on four endpoints in func and mbist (lane 0's
-       phase loop and FIR); typical and fast as before
+     - met, +0.013 ns in func and mbist (lane 0's phase loop), with one
+       leaf of lane 0's FIR clocked 0.029 ns later by name; typical and fast
+       as before
    * - slew, capacitance and fanout
      - 19 core pins over their slew limit at slow: one internal net at
        2.93 ns against 2.51 ns, ``A_BIST_EN`` of banks 8 and 9 at 1.25 ns
@@ -252,7 +254,7 @@ layout, the post-route trim of ``a0be792`` (``signoff/pending``).
    * - core register skew after routing
      - 0.700 ns at slow against the specification's 0.40 ns; it is within
        the setup figures above, which are computed with the routed clock
-     - 0.713 ns at slow; within the setup figures above in the same way
+     - 0.711 ns at slow; within the setup figures above in the same way
    * - DRC extra rules
      - not run on the release GDS
      - not run

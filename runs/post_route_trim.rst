@@ -172,19 +172,194 @@ all pass (1,231 hold buffers, 1.47%; scan wire 4.17%), scan-shift passes in
 360 s, the tree stage's skew 0.329 ns, the routed skew 0.713 ns (fails
 against 0.40 ns).
 
-What the next run changes
+What the next run changed
 -------------------------
 
-* ``changed_nets`` of the ECO stage compares a cell's pins one by one when
-  its master and place are unchanged, so that a new pin buffer reroutes the
-  pin's net and not the whole macro.
-* Buffer removal is judged on routed wires (a route and extraction in the
-  loop), or left out.
-* The trim's SRAM input and detour buffering repeats, with other names, the
-  touch-up's loops (``flow/trim.tcl`` and ``flow/touchup.tcl``), and its
-  wire removal that of the ECO's repair step; they were copied so that the
-  stages before the trim kept their keys. With the first change, which
-  reruns the ECO anyway, they become shared procedures in the ECO's script.
+The run of ``c9ce70d`` (below) takes the first two of these; the third
+stays open:
+
+* The trim lists the nets to reroute with a procedure of its own
+  (``changed_pin_nets``): every net of a new, removed, resized or moved
+  cell, and of a cell that only had pins reconnected, such as a macro with a
+  new pin buffer, only the nets of those pins. The ECO stage's
+  ``changed_nets`` is unchanged, since a change to its script reruns the ECO
+  and the touch-up (about three hours more); the touch-up's layout therefore
+  still carries the whole-macro reroutes of its own edits.
+* Buffers are no longer taken out: a merged net could only be judged on a
+  placement estimate. The trim sizes gates only.
+* Open: the trim's SRAM input and detour buffering repeats, with other
+  names, the touch-up's loops (``flow/trim.tcl`` and ``flow/touchup.tcl``),
+  and its wire removal that of the ECO's repair step, as do the wire removal
+  of the skew stage (``flow/useful_skew.tcl``) and of the swap trial
+  (``flow/clock_swap.tcl``); they were copied so that the stages before them
+  kept their keys. They become shared procedures in the ECO's script with
+  the next change that reruns the ECO.
+
+Third run: nets rerouted pin by pin, sizing only
+------------------------------------------------
+
+``make signoff`` at ``c9ce70d``, in the build folder of the run above (the
+stages up to the touch-up have the same inputs and were kept), ran both trim
+passes (1 h 56 min), the finish, the GDS and the final batch. Flow figures,
+setup and hold at slow in func unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Changes
+     - Figures
+   * - pass 1, size, func
+     - 15 cells resized in 151 trials, 10 endpoints taken; for example
+       ``_131484_`` ``sg13g2_inv_1`` to ``sg13g2_inv_8`` on bank 6's
+       ``write_address[6]`` path (-0.020 to +0.182 ns), ``fanout36724``
+       ``sg13g2_buf_2`` to ``sg13g2_buf_16`` on bank 2's
+       ``write_sample[0]`` path (-0.010 to +0.587 ns), four buffers on lane
+       0's ``phase[6]`` path (+0.008 to +0.089 ns). Lane 0's FIR endpoint
+       ``partial_q[21]`` found no larger drive that gains
+     - -0.020 ns on 3 endpoints to -0.014 ns on 1
+   * - pass 1, size, mbist
+     - no cell resized in 95 trials
+     - -0.014 ns
+   * - pass 1, edit
+     - 44 SRAM inputs buffered at the pin, one net beside its driver (the
+       same as in the run above); legalization found no room for 6 of the
+       new cells with the others locked and set 72 neighbours free, which
+       moved up to 137 um. 98 nets lost their wires and 45 are new: 143 to
+       route, against 2,329 in the run above
+     - -0.014 ns, hold -0.026 ns on the placement estimates of the changed
+       nets
+   * - pass 1, route, antenna
+     - 143 nets routed (22 min, the router's passes over the whole die),
+       antenna rounds of 2 and 0 nets (24 min), no router marker
+     -
+   * - pass 1, report
+     - slew and capacitance lines at slow only on the pads
+     - -0.014 ns on 1 endpoint, as judged before routing; typical +0.720
+       ns, fast +0.936 ns; hold +0.047 (slow), +0.050 (typical), +0.032 ns
+       (fast)
+   * - pass 2, size
+     - func: 9 cells resized in 272 trials, 14 endpoints taken; mbist: none
+       in 232 trials
+     - -0.014 ns
+   * - pass 2, edit, route, antenna
+     - no SRAM input or net over its margin; 9 resized cells legalized
+       (moved up to 4.3 um), 20 nets routed (26 min), no antenna
+     -
+   * - pass 2, report
+     - slew and capacitance lines at slow only on the pads
+     - -0.014 ns on 1 endpoint; typical +0.720 ns, fast +0.936 ns; hold
+       +0.047 (slow), +0.050 (typical), +0.032 ns (fast)
+
+With the nets rerouted pin by pin, the routed figures equal those judged on
+the extraction before routing: the first pass no longer loses what it
+gained, and the second pass has almost nothing left to change. The one
+endpoint left is lane 0's FIR, ``operand_second[17]`` to ``partial_q[21]``:
+
+.. code-block:: text
+
+   clock network delay (launch)       4.067
+   data arrival                      11.946   54 gates
+   clock network delay (capture)      3.655  (+8.680)
+   clock reconvergence pessimism      0.262
+   library setup time                -0.406   (sg13g2_sdfrbpq_1, D slew 0.222 ns)
+   slack                             -0.014
+
+Its gates are at their largest useful drive: ``_110783_``
+(``sg13g2_xnor2_1``, the only size) drives 17 fF at 0.313 ns, and
+``_129387_`` (``sg13g2_a21oi_2``) the register's D pin at 0.222 ns of slew,
+which sets the 0.406 ns of setup time (the ``_2`` register has the same
+table). Launch and capture sit at about the same nominal arrival (3.87 and
+3.85 ns); the difference is the 5% derate on the two branches below their
+common point.
+
+Its sign-off, ``make signoff`` at ``c9ce70d`` (the trim passes, the finish,
+the GDS and the final batch):
+
+.. code-block:: text
+
+   SIGNOFF OPEN lipari_demod (not signed off): 29 passed; open: slack;
+   not applicable: frozen, rebuilt, levels, faults
+
+   OPEN  slack        76 of 78 items passed
+     fail setup/func/slow_1p08V_125C: -0.014374 ns, lane 0 FIR
+       operand_second[17]/Q to partial_q[21]/D; 1 of 23068 endpoints miss
+     fail setup/mbist/slow_1p08V_125C: -0.014374 ns, the same path
+   PASS  electrical   37 of 37 items passed
+   PASS  record       22 of 22 items passed
+
+Sign-off's slack equals the flow's. Hold is met in every mode and corner,
++0.032 ns at least (fast); DRC 0 markers, LVS 25 of 25; IR 0.49% at
+102.1 mW and 0.54% at 112.2 mW (memory BIST); 81,836 standard cells,
+57.60% routed utilization, 4.944 m of signal wire. The own scripts: handoff
+14 views, xcheck 4 of 4, check-layout all pass (1,231 hold buffers, 1.47%;
+scan wire 4.17%), scan-shift passes in 390 s, the tree stage's skew
+0.329 ns, the routed skew 0.711 ns (fails against 0.40 ns).
+
+Deliberate skew on one leaf of lane 0's FIR
+-------------------------------------------
+
+The last endpoint is not a sizing problem (above). A skew stage after the
+trim (``flow/useful_skew.tcl``, ``make skew``) sets clock skew by name, each
+entry with its reason in the script, and stops if setup or hold at slow gets
+worse or a slew or capacitance line is added. Its one entry takes the leaf
+that clocks ``partial_q[21]`` and five other registers of lane 0's FIR
+(``clkbuf_2_1__f_u_core.g_lane[0].u_lane.pipeline_clk_part9``, 11 um below
+its driver) from ``sg13g2_buf_16`` to ``sg13g2_buf_2``. Judged on the
+extraction before it was put in the flow, each master of the leaf gave:
+
+.. code-block:: text
+
+   master          clock pins   design WNS   partial_q[21]   least setup from   pin slew
+                   at slow      at slow      at slow         the six, slow      slow / fast
+   sg13g2_buf_16   4.098        -0.014       -0.014          +0.655             0.033 / 0.015
+   sg13g2_buf_8    4.089        -0.019       -0.019          +0.659
+   sg13g2_buf_4    4.124        +0.013       +0.021          +0.609
+   sg13g2_buf_2    4.127        +0.013       +0.035          +0.587             0.101 / 0.043
+   sg13g2_buf_1    4.175        +0.013       +0.106          +0.503             0.183 / 0.076
+
+``sg13g2_buf_2`` keeps the clock pins' slew well inside the clock pin limit;
+hold at the six registers' inputs stays at +0.73 ns at slow at least, and the
+design's worst hold at fast stays +0.032 ns. The design's worst setup then
+lies on lane 0's loop (``phasor_q[2]``, +0.013 ns). With a delay cell in the
+same entry (``sg13g2_dlygate4sd3_1``, 0.59 ns later) the stage stopped as it
+must (hold at slow -0.211 ns).
+
+The stage reroutes the leaf's two nets (2 nets, no antenna); its reports at
+slow read setup +0.013 ns in func and mbist, typical +0.720 ns, fast
++0.936 ns, hold +0.047 (slow), +0.050 (typical) and +0.032 ns (fast), slew
+and capacitance lines only on the pads. The sign-off of this layout follows.
+
+Sign-off of the skew stage
+--------------------------
+
+``make signoff`` at ``1e22316`` ran the skew stage, the finish, the GDS and the
+final batch in a second checkout of that commit, whose build folder was a
+copy of the one above (same inputs up to the trim's second pass):
+
+.. code-block:: text
+
+   SIGNOFF PASS lipari_demod: 29 passed; not applicable: lock, frozen,
+   rebuilt, levels, faults
+
+   setup at slow, func (sign-off's report):
+     lane 0 loop  phase_base[6] -> phasor_q[2]            +0.0129 ns
+     lane 0 FIR   operand_second[17] -> partial_q[21]      +0.0355 ns
+     lane 0 loop  factor_i[1] -> error_i[11]               +0.0425 ns
+
+``lock`` reads not applicable in that checkout, which lies outside the
+project's folder, so the comparison with the locked limits found nothing to
+read; ``signoff run --only lock`` in the project's own checkout, with the same
+lock files, passed 2 of 2 items. Setup +0.013 ns at slow in func and mbist,
+typical +0.720 ns, fast +0.936 ns; hold +0.032 ns at least (fast); clock pin
+slew 67 ps at most at typical (59 ps before, the slower leaf); DRC 0 markers,
+LVS 25 of 25; IR 0.49% at 102.1 mW and 0.54% at 112.2 mW (memory BIST);
+81,836 standard cells, 57.60% routed utilization, 4.944 m of signal wire. The
+own scripts: handoff 14 views, xcheck 4 of 4, check-layout all pass (1,231
+hold buffers, 1.47%; scan wire 4.17%), scan-shift passes in 311 s, the tree
+stage's skew 0.329 ns, and the routed skew 0.711 ns, which fails against
+0.40 ns (``runs/routed_clock_balance.rst``) and keeps its row in
+``signoff/pending``.
 
 Clock arrival error of the placement estimates
 ----------------------------------------------

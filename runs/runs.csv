@@ -27,3 +27,6 @@ touchup_trial,post-route touch-up after the ECO (trial),,,2508.48 x 2109.24,5.29
 touchup_3,post-route touch-up after the ECO (in the flow),81785,1386120,2508.48 x 2109.24,5.291,57.58,,-0.020,-0.020,-0.044,+0.024,0,post_route_touchup.rst
 trim_1,post-route trim first pass (flow figures),,,2508.48 x 2109.24,5.291,,,-0.084,-0.084,-0.333,+0.006,0 (router),post_route_trim.rst
 trim_2,post-route trim second pass (sign-off),81855,1387089,2508.48 x 2109.24,5.291,57.60,,-0.033,-0.033,-0.085,+0.019,0,post_route_trim.rst
+trim_3,post-route trim with pin-wise reroutes (sign-off at c9ce70d),81836,1386965,2508.48 x 2109.24,5.291,57.60,,-0.014,-0.014,-0.014,+0.032,0,post_route_trim.rst
+clock_swap_trial,routed clock balance by master swaps (trial on a0be792's layout),,,2508.48 x 2109.24,5.291,,,-0.033,-0.033,-0.092,-0.116,0 (router),routed_clock_balance.rst
+skew_1,skew stage after the trim (sign-off at 1e22316),81836,1386929,2508.48 x 2109.24,5.291,57.60,,+0.013,+0.013,0.000,+0.032,0,post_route_trim.rst

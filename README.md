@@ -8,79 +8,80 @@ lanes and returns 4-bit max-log LLRs on a forwarded-clock soft-bit port. The
 core runs at 115.2 MHz, with 78 pads, full scan and memory BIST through an
 IEEE 1149.1 TAP.
 
-![Layout of release 1.0](runs/lipari_layout.png)
+![Current layout](runs/lipari_layout.png)
 
-The picture is the GDS of the current layout (the trim run of `a0be792`,
-below), with seal ring and fill, rendered by `make layout-render`
+The picture is the GDS of the current layout (the skew-stage run of
+`1e22316`, below), with seal ring and fill, rendered by `make layout-render`
 (`scripts/layout_render.py`).
 
-The design is **not signed off**. On the current layout the sign-off's only
-open check is setup at the slow corner: -0.033 ns on four endpoints of lane 0,
-in func and mbist. The `electrical` check now passes. The project's own
-routed skew check also fails: 0.713 ns against the 0.40 ns target. Each
-item has its row in `signoff/pending`. Release 1.0 (tag `v1.0`) is an older
-layout, also SIGNOFF OPEN, with 19 slew pins, one capacitance item and four
-fanout items open.
+The chip is **not signed off**. On the current layout the sign-off command
+passes every check it runs (verdict below), including setup at the slow
+corner (+0.013 ns) and `electrical`. The project's own routed skew check
+fails: the core registers spread over 0.711 ns at slow against the
+specification's 0.40 ns. Three different attempts have missed that target
+(`runs/routed_clock_balance.rst`), so it stays in `signoff/pending` with its
+best figure and its cause. Release 1.0 (tag `v1.0`) is an older layout,
+SIGNOFF OPEN, with setup, 19 slew pins, one capacitance item and four fanout
+items open.
 
-## Current layout: the post-route trim
+## Current layout: trim with pin-wise reroutes and one named skew
 
-`a0be792` adds a trim stage in two passes after the post-route touch-up
-(`flow/trim.tcl`, `make trim` and `make trim2`, `runs/post_route_trim.rst`).
-It works on the routed database with its extraction and does not call the
-resizer:
+The physical flow after the post-route touch-up now runs:
 
-- On each path under +0.08 ns at slow, in func and then mbist, it sizes
-  gates up, judging each trial on the extracted wires.
-- On the same paths it takes out repair buffers where that gains.
-- It buffers the SRAM inputs over 85% of their slew limit, each on its
-  pin.
-- It buffers the standard-cell nets over 90% of theirs beside the driver,
-  including nets that case analysis holds constant in func.
-- It then routes the changed nets, repairs antennas and writes the reports.
+- the trim in two passes (`flow/trim.tcl`, `make trim` and `make trim2`,
+  `runs/post_route_trim.rst`). On each path under +0.08 ns at slow, in func
+  and then mbist, it sizes gates up, judging each trial on the extracted
+  wires. It buffers the SRAM inputs over 85% of their slew limit at the pin,
+  and the standard-cell nets over 90% of theirs beside the driver, nets held
+  constant in func included. Since `c9ce70d` it reroutes only the nets whose
+  pins changed: a macro that gets a pin buffer gives up that pin's net, not
+  all of its nets (143 nets routed in the first pass, 2,329 before), and it
+  takes no buffer out, since a merged net can only be judged on a placement
+  estimate. The routed figures now equal those judged before routing.
+- the skew stage (`flow/useful_skew.tcl`, `make skew`): clock skew set by
+  name, each entry with its reason in the script. Its one entry slows the
+  leaf buffer of six registers of lane 0's FIR (`sg13g2_buf_16` to
+  `sg13g2_buf_2`, 0.029 ns later at slow), for the one endpoint that the trim
+  left at -0.014 ns with its gates at their largest useful drive. Only the
+  leaf's two nets are rerouted.
 
-The second pass repeats these steps on the first pass's routed result.
-`make signoff` at `a0be792` reused the build folder of the touch-up run, whose
-stages have the same inputs, so it ran only the two trim passes (2 h 15 min),
-the finish, the GDS and the final batch.
+`make signoff` ran at `c9ce70d` (trim only), in the build folder of the
+`a0be792` run, which kept the stages up to the touch-up, and at `1e22316`
+(with the skew stage), in a copy of that folder, which kept the stages up to
+the trim's second pass; those stages' inputs are unchanged:
 
-- `electrical` passes. The three core slew pins left by the touch-up are
-  gone, and capacitance and fanout stay met.
-- Setup at slow went from -0.020 ns on three endpoints to -0.033 ns on four.
-  - The sizing gained up to 0.16 ns on each path it took, judged on the
-    extracted wires.
-  - Every edit reroutes all the nets of a macro that gets a new pin buffer,
-    because the ECO stage's changed-net procedure takes whole cells. Those
-    reroutes, and short placement estimates for the nets merged when a
-    buffer comes out, gave the gains back on lane 0's phase loop and FIR.
-- Hold is +0.019 ns at least in the flow's reports.
+| Run | Setup at slow | Hold | Verdict |
+|---|---|---|---|
+| trim at `a0be792` (before) | -0.033 ns, 4 endpoints | +0.019 ns | FAIL on a pending row, slack open |
+| trim at `c9ce70d` | -0.014 ns, 1 endpoint (lane 0 FIR) | +0.032 ns | SIGNOFF OPEN, 29 passed, slack open |
+| skew stage at `1e22316` | +0.013 ns in func and mbist | +0.032 ns | SIGNOFF PASS, 29 passed |
 
-Its sign-off:
+Sign-off of the current layout:
 
-    SIGNOFF FAIL lipari_demod (not signed off): 28 passed; failed:
-    electrical; open: slack; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lipari_demod: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
 
-`electrical` failed only on its pending row. Every item under that row
-passed, and sign-off fails a row that has nothing left under it. The row has
-been removed since. `signoff run --only electrical` with the current pending
-file then passed 37 of 37 items on the same layout. The full run has not been
-repeated with the new pending file. Its verdict would be SIGNOFF OPEN, with
-29 passed and slack open.
+The run was made in a second checkout of `1e22316` outside the project's
+folder, where the comparison with the locked limits has nothing to read, so
+`lock` reads not applicable there. `signoff run --only lock` in the project's
+own checkout, with the same lock files, passed 2 of 2 items. The own pending
+row `clock_skew` does not enter the verdict; it is why the chip is not signed
+off.
 
-The rest of the batch:
+The rest of the batch on the current layout:
 
-- DRC: 0 markers.
-- LVS: 25 of 25 items.
+- DRC: 0 markers. LVS: 25 of 25 items.
 - IR drop: 0.49% at 102.1 mW, and 0.54% at 112.2 mW in memory BIST.
-- Scan shift: passes in 360 s.
+- Scan shift: passes in 311 s.
 - Hand-off: 14 views.
 - `xcheck` passes 4 of 4, and `check-layout` passes.
-- The routed skew check fails, as before.
+- The routed skew check fails: 0.711 ns.
 
-The touch-up of `0262aba`, the stage before the trim, splits the clock roots
-of small gated branches to the fanout limit. It buffers the SRAM inputs and
-nets that the ECO's antenna rounds pushed near their limits, and splits
-diode-heavy nets (`runs/post_route_touchup.rst`). Its layout had SIGNOFF
-OPEN with 28 checks passed and three core slew pins open.
+A balance of the routed tree by master swaps, judged on the extraction
+(`flow/clock_swap.tcl`, not in the flow), reached 0.451 ns on the extraction
+and 0.613 ns once routed, with hold at fast broken on 21 endpoints: the
+rerouted long clock nets took routes with up to 0.14 ns of other wire delay
+(`runs/routed_clock_balance.rst`). It was not adopted.
 
 ## Release 1.0
 
@@ -112,25 +113,25 @@ The run record is `runs/release_1_0.rst`. The hand-off views are in
 
 ## Targets and results
 
-The figures in this table come from the current layout: the trim run of
-`a0be792` and its `make signoff` at that commit (`runs/post_route_trim.rst`).
+The figures in this table come from the current layout: the skew-stage run
+and its `make signoff` at `1e22316` (`runs/post_route_trim.rst`).
 `runs/signoff.csv` holds the figures recorded at release 1.0, which this run's
 `record` check found within 2%. Rows that name another run say so.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | **missed**: -0.033 ns in func and mbist, on 4 of 23,068 endpoints, TNS -0.085 ns. The failing paths are in lane 0: the phase loop (`factor_i[1]` to `error_i[11]` and `error_i[3]`) and the FIR (`operand_second[17]` to `partial_q[21]` and `partial_q[18]`). Typical +0.720 ns, fast +0.936 ns. The touch-up had -0.020 ns on 3 endpoints | sign-off `slack` |
-| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.019 ns at least (fast) | sign-off `slack` |
-| Scan shift and capture at 25 MHz | met | setup +2.139 ns at slow; hold +0.045 ns (shift) and +0.019 ns (capture) at fast | sign-off `slack` |
+| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | met: +0.013 ns in func and mbist (lane 0's phase loop, `phasor_q[2]`), with one FIR leaf of lane 0 clocked 0.029 ns later by name (`flow/useful_skew.tcl`). Typical +0.720 ns, fast +0.936 ns. The trim alone at `c9ce70d` had -0.014 ns on 1 endpoint, at `a0be792` -0.033 ns on 4 | sign-off `slack` |
+| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.032 ns at least (fast) | sign-off `slack` |
+| Scan shift and capture at 25 MHz | met | setup +2.140 ns at slow; hold +0.046 ns (shift) and +0.032 ns (capture) at fast | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
-| Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 54,488 logic cells, 113,412 with synthesis buffers; 81,855 standard cells placed and routed | sign-off `size`, `placement` |
+| Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 54,488 logic cells, 113,412 with synthesis buffers; 81,836 standard cells placed and routed | sign-off `size`, `placement` |
 | Utilization, at global placement before the clock tree | 53% +-1 | 53.82% placed; 57.60% routed (sign-off figure), with the tree, repair and hold buffers, reported and not judged | `make check-layout`, sign-off `placement` |
-| Core register skew at slow (specification, Clock trees) | 0.40 ns | 0.329 ns at the tree stage with placement estimates. **Missed** after routing: 0.713 ns routed and extracted. The error of the placement estimates spreads 0.34 to 0.38 ns from register to register, whatever the clock wire values (`runs/post_route_trim.rst`) | `make clock-tree-report`, `make clock-tree-report-routed` |
+| Core register skew at slow (specification, Clock trees) | 0.40 ns | 0.329 ns at the tree stage with placement estimates. **Missed** after routing: 0.711 ns routed and extracted, after three attempts (`runs/routed_clock_balance.rst`); kept in `signoff/pending` | `make clock-tree-report`, `make clock-tree-report-routed` |
 | Core aspect ratio, die | at most 1.2, die goal at most 10,145,254 um2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
 | Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside; fill on Activ, poly and Metal2 in bands along its west and south sides (density windows) | `make check-layout`, `make gds` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
-| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.943 m), no signal above | sign-off `routing`, `runs/route_first.rst` |
+| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.944 m), no signal above | sign-off `routing`, `runs/route_first.rst` |
 | Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run | sign-off `bench` |
 | Bench runs on the synthesized and the final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Final netlist against the synthesized one, and against the RTL | equal | pass, 6 of 6 and 7 of 7 items | sign-off `equiv`, `rtl` |
@@ -139,11 +140,11 @@ The figures in this table come from the current layout: the trim run of
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 (one equivalent) and 18 of 20 | sign-off `mutants` |
 | Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | slot-end peak 0.49% at 102.1 mW, memory BIST 0.54% at 112.2 mW, the heavier case | sign-off `power`, `ir`, `make signoff-ir-mbist` |
 | Scan chains | 16 within 2% | 16 chains of 633 to 634 flops (0.16%), one lockup latch; all flushed on the final netlist with the hand-off chain description | `make scan-shift`, `make check-layout` |
-| Scan wire share | under 5% | 4.17% (206,193 of 4,942,991 um) | `make check-layout` |
+| Scan wire share | under 5% | 4.17% (206,165 of 4,944,002 um) | `make check-layout` |
 | Hold buffers | under 8% of cell area | 1,231 buffers, 1.47% | `make check-layout` |
-| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.009 ns soft-bit port, 0.929 ns JTAG | sign-off `clocks`, `make check-layout` |
-| Clock pin slew | 150 ps at typical | 59 ps at most | sign-off `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (`signoff run --only electrical`, 37 of 37 items, after the pending row was removed); the touch-up layout had 3 slew pins over their limits and release 1.0 had 19 slew pins, one capacitance item and four fanout items | sign-off `electrical` |
+| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner; own figure, spread within a port at slow: 0.008 ns sample port, 0.009 ns soft-bit port, 0.931 ns JTAG | sign-off `clocks`, `make check-layout` |
+| Clock pin slew | 150 ps at typical | 67 ps at most | sign-off `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (37 of 37 items); the touch-up layout had 3 slew pins over their limits and release 1.0 had 19 slew pins, one capacitance item and four fanout items | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass (no short, no open, no router marker) | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (the kit's extra rules not run); LVS passes, 25 of 25 items | sign-off `drc`, `lvs` |
 
@@ -158,7 +159,8 @@ placement, scan chain stitching, clock trees balanced through the clock
 gates, repair after the tree and at global route, global and detailed
 routing with antenna repair, the post-route ECO stage, the post-route
 touch-up (clock roots within the fanout limit), the post-route trim (slew,
-capacitance and fanout met in every mode and corner), fill cells, the GDS
+capacitance and fanout met in every mode and corner), setup at the slow
+corner with one named clock skew (sign-off `slack` passes), fill cells, the GDS
 with seal ring and metal fill, the hand-off views with the scan chain
 description and a manifest, the scan shift simulation of the final netlist
 with the chain description, the congestion map, the layout render, and
@@ -166,34 +168,37 @@ release 1.0 with its sign-off. The clock pin slew and the IR drop of both
 cases, open in the second pass, pass on release 1.0.
 
 Open:
-- Setup at the slow corner fails by -0.033 ns on four endpoints of lane 0,
-  in func and mbist (`signoff/pending`). The trim's sizing, judged on the
-  extracted wires, gained up to 0.16 ns on each path it took. Its edits gave
-  that back, for two reasons:
-  - The ECO stage's changed-net procedure takes every net of a changed cell.
-    A macro that gets one new pin buffer therefore has all its nets
-    rerouted: 884 nets in the second pass for 16 changes, and 2,300 in the
-    first pass. These reroutes move paths that the pass never touched.
-  - A buffer that is taken out is judged with its merged net on a
-    placement estimate, which was short.
+- The core register skew after routing is 0.711 ns at slow, against the
+  0.40 ns target (specification, Clock trees); 0.329 ns at the tree stage
+  with placement estimates. `make clock-tree-report-routed` fails on it, and
+  it stays in `signoff/pending` after three attempts:
+  - the tree stage's balance through the clock gates
+    (`runs/clock_tree_balance.rst`), whose placement estimates err by an
+    amount that spreads 0.34 to 0.38 ns from register to register, whatever
+    the clock wire values (`runs/post_route_trim.rst`);
+  - a balance step on the routed tree that added and removed tree cells,
+    judged by estimates (`flow/rebalance.tcl`, not in the flow), which made
+    setup and hold worse (`runs/post_route_touchup.rst`);
+  - master swaps on the routed tree judged on the extraction
+    (`flow/clock_swap.tcl`, not in the flow): 0.451 ns judged, 0.613 ns
+    routed with hold at fast at -0.116 ns, because the rerouted long clock
+    nets took other routes (`runs/routed_clock_balance.rst`).
 
-  The next run compares a macro's pins one by one in that procedure, and
-  judges buffer removal on routed wires or leaves it out. The procedure
-  belongs to the ECO stage, so that change reruns the ECO, the touch-up and
-  both trim passes (`runs/post_route_trim.rst`).
-- The core register skew after routing is 0.713 ns at slow, against the
-  0.40 ns target. It is 0.329 ns at the tree stage with placement estimates.
-  `make clock-tree-report-routed` fails on it, and it has its own row in
-  `signoff/pending`.
-  - The placement estimates of the clock arrivals are off from the
-    extraction by an amount that spreads 0.34 to 0.38 ns from register to
-    register, whatever the clock wire values (`runs/post_route_trim.rst`).
-    So a tree stage with other wire values alone cannot meet the target.
-  - A balance step on the routed tree (`flow/rebalance.tcl`, not in the
-    flow) judged its own changes by estimates and made setup and hold worse
-    (`runs/post_route_touchup.rst`).
-  - The target needs a balance step whose changes are routed and extracted
-    before they are judged.
+  Setup and hold are computed with the routed clock and pass at every
+  corner, so the skew costs no timing that sign-off sees. Meeting the target
+  needs a balance loop with routing and extraction inside it, about
+  50 minutes a round on this die.
+- The ECO stage's own changed-net procedure still takes every net of a
+  changed cell, so the touch-up's layout carries the whole-macro reroutes of
+  its edits; the trim's pin-wise procedure replaces it there with the next
+  change that reruns the ECO. The trim's SRAM input and detour loops and the
+  wire removal of the trim, the skew stage and the swap trial repeat those
+  of the touch-up and the ECO under other names, and the trim's changed-net
+  procedure ends as the ECO's does, for the same reason: they become one set
+  of shared procedures in the ECO's script with that change
+  (`runs/post_route_trim.rst`).
+- The design's worst setup at slow is +0.013 ns (lane 0's phase loop). The
+  margin above the specified 0.26 ns setup uncertainty and 5% OCV is thin.
 - Signals are routed on Metal2 to Metal5 only. On TopMetal1 the router left
   140 markers over the banks after 15 passes (`runs/route_first.rst`), and
   TopMetal1 open to signals made the north read bus worse at global route
@@ -276,16 +281,18 @@ and `signoff run --early` on the placed database.
 | `make bench` | runs the top-level bench locally (`tb/run.sh`) |
 | `make units` | runs the unit benches under `tests/` |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `trim`, `trim2`, `finish` | the physical flow, one database per stage in `build/flow/` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `trim`, `trim2`, `skew`, `finish` | the physical flow, one database per stage in `build/flow/` |
 | `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`) |
 | `make touchup` | the post-route touch-up after the ECO's antenna rounds (`build/flow/9_touchup.odb`) |
 | `make trim`, `make trim2` | the two passes of the post-route trim: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
+| `make skew` | clock skew set by name on the trim's routed database, each entry with its reason (`flow/useful_skew.tcl`), then routing, antennas and reports (`build/flow/9_skew.odb`) |
+| `flow/clock_swap.tcl` | trial, not in the flow: balance of the routed core register tree by master swaps, judged on the extraction (`runs/routed_clock_balance.rst`) |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, the constraints of every mode, the scan chain description and a manifest in `build/flow/handoff/`; fails on a missing or empty view |
 | `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast on the tree stage's database (`build/flow/clock_tree_*.rpt`) |
-| `make clock-tree-report-routed` | the same on the trim's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
+| `make clock-tree-report-routed` | the same on the skew stage's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make check-layout` | hold buffers, scan wire share, port register skew and the floorplan items on the final database, and the utilization on the stitched database (the routed figure reported beside it) |
 | `make scan-shift` | flushes patterns through all 16 chains of the final netlist with the chain description, and checks that no macro enable toggles during shift (Icarus) |
