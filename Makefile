@@ -146,14 +146,21 @@ $(STAMPS)/droute.$(DROUTE_KEY): $(STAMPS)/groute.$(GROUTE_KEY) $(call missing,$(
 # are repaired at the slow corner in func and mbist, and hold at each corner in each mode with hold checks of its own.
 # The changed nets are routed again and the extracted figures read at each corner. A pass that leaves misses is
 # followed by one more. Antenna repair reroutes the whole die's first passes, so it runs once, after the last pass.
+# Steps that only read the database (extraction at each corner, reports) run side by side, each into its own
+# log and its own corner's SPEF; the report at slow in mbist follows the one in func, since both write the slow SPEF.
+# A recipe line that starts jobs with $(BG) ends with $(WAIT_ALL), which fails when any of them failed.
+BG = pids="$$pids $$!"
+WAIT_ALL = for pid in $$pids; do wait $$pid || exit 1; done
 ECO_REPAIR = ECO_STEP=repair INPUT_ODB=9_eco_repair.odb OUTPUT_ODB=9_eco_repair.odb $(OPENROAD_ROUTE) flow/eco.tcl
 ECO_REPORT = ECO_STEP=report MODE=func INPUT_ODB=9_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_BUILD)/9_eco.odb)
 	cp $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_eco_repair.odb
 	for pass in 1 2; do \
+	    pids=; \
 	    for corner in slow typ fast; do \
-	        ECO_STEP=extract MODE=func CORNER=$$corner INPUT_ODB=9_eco_repair.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$${pass}_extract_$$corner.log || exit 1; \
+	        ECO_STEP=extract MODE=func CORNER=$$corner INPUT_ODB=9_eco_repair.odb $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/9_eco_$${pass}_extract_$$corner.log 2>&1 & $(BG); \
 	    done; \
+	    $(WAIT_ALL); \
 	    MODE=func CHECK=max CORNER=slow $(ECO_REPAIR) 2>&1 | tee $(LOGS)/9_eco_$${pass}_setup_func.log || exit 1; \
 	    MODE=mbist CHECK=max CORNER=slow $(ECO_REPAIR) 2>&1 | tee $(LOGS)/9_eco_$${pass}_setup_mbist.log || exit 1; \
 	    for mode in func shift capture; do \
@@ -162,16 +169,20 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_B
 	        done; \
 	    done; \
 	    ECO_STEP=route MODE=func CORNER=slow INPUT_ODB=9_eco_repair.odb OUTPUT_ODB=9_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$${pass}_route.log || exit 1; \
+	    pids=; \
 	    for corner in slow typ fast; do \
-	        CORNER=$$corner $(ECO_REPORT) 2>&1 | tee $(LOGS)/9_eco_$${pass}_report_$$corner.log || exit 1; \
+	        CORNER=$$corner $(ECO_REPORT) > $(LOGS)/9_eco_$${pass}_report_$$corner.log 2>&1 & $(BG); \
 	    done; \
+	    $(WAIT_ALL); \
 	    grep -h '^ECO final.*endpoints failing' $(LOGS)/9_eco_$${pass}_report_*.log | grep -qv ' 0 endpoints failing' || break; \
 	    cp $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco_repair.odb; \
 	done
 	ECO_STEP=antenna MODE=func CORNER=slow INPUT_ODB=9_eco.odb OUTPUT_ODB=9_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_antenna.log
+	pids=; \
 	for corner in slow typ fast; do \
-	    CORNER=$$corner $(ECO_REPORT) 2>&1 | tee $(LOGS)/9_eco_report_$$corner.log || exit 1; \
-	done
+	    CORNER=$$corner $(ECO_REPORT) > $(LOGS)/9_eco_report_$$corner.log 2>&1 & $(BG); \
+	done; \
+	$(WAIT_ALL)
 	rm -f $(STAMPS)/eco.* && touch $@
 
 # Post-route touch-up on the ECO's database (flow/touchup.tcl): the clock roots split to the fanout limit, SRAM
@@ -184,9 +195,11 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_B
 TOUCHUP_STEP = INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/eco.tcl
 $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW_BUILD)/9_touchup.odb)
 	cp $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_touchup.odb
+	pids=; \
 	for corner in slow typ fast; do \
-	    ECO_STEP=extract MODE=func CORNER=$$corner $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_extract_$$corner.log || exit 1; \
-	done
+	    ECO_STEP=extract MODE=func CORNER=$$corner $(TOUCHUP_STEP) > $(LOGS)/9_touchup_extract_$$corner.log 2>&1 & $(BG); \
+	done; \
+	$(WAIT_ALL)
 	MODE=func CORNER=slow INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/touchup.tcl 2>&1 | tee $(LOGS)/9_touchup.log
 	MODE=func CHECK=max CORNER=slow ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_setup_func.log
 	for mode in func shift capture; do \
@@ -196,10 +209,13 @@ $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW
 	done
 	ECO_STEP=route MODE=func CORNER=slow $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_route.log
 	ECO_STEP=antenna MODE=func CORNER=slow $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_antenna.log
-	for corner in slow typ fast; do \
-	    ECO_STEP=report MODE=func CORNER=$$corner $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_report_$$corner.log || exit 1; \
-	done
-	ECO_STEP=report MODE=mbist CORNER=slow $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_report_mbist.log
+	pids=; \
+	{ ECO_STEP=report MODE=func CORNER=slow $(TOUCHUP_STEP) > $(LOGS)/9_touchup_report_slow.log 2>&1 && \
+	    ECO_STEP=report MODE=mbist CORNER=slow $(TOUCHUP_STEP) > $(LOGS)/9_touchup_report_mbist.log 2>&1; } & $(BG); \
+	for corner in typ fast; do \
+	    ECO_STEP=report MODE=func CORNER=$$corner $(TOUCHUP_STEP) > $(LOGS)/9_touchup_report_$$corner.log 2>&1 & $(BG); \
+	done; \
+	$(WAIT_ALL)
 	rm -f $(STAMPS)/touchup.* && touch $@
 
 # Trim on the touch-up's routed database (flow/trim.tcl): gates on the paths under 0.08 ns of slack sized with
@@ -227,10 +243,13 @@ endef
 define eco_route
 	ECO_STEP=route MODE=func CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_route.log
 	ECO_STEP=antenna MODE=func CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_antenna.log
-	for corner in slow typ fast; do \
-	    ECO_STEP=report MODE=func CORNER=$$corner INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_report_$$corner.log || exit 1; \
-	done
-	ECO_STEP=report MODE=mbist CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_report_mbist.log
+	pids=; \
+	{ ECO_STEP=report MODE=func CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/$(2)_report_slow.log 2>&1 && \
+	    ECO_STEP=report MODE=mbist CORNER=slow INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/$(2)_report_mbist.log 2>&1; } & $(BG); \
+	for corner in typ fast; do \
+	    ECO_STEP=report MODE=func CORNER=$$corner INPUT_ODB=$(1) OUTPUT_ODB=$(1) $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/$(2)_report_$$corner.log 2>&1 & $(BG); \
+	done; \
+	$(WAIT_ALL)
 endef
 
 $(STAMPS)/trim.$(TRIM_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FLOW_BUILD)/9_trim.odb)

@@ -220,6 +220,13 @@ Open:
   procedure ends as the ECO's does, for the same reason: they become one set
   of shared procedures in the ECO's script with that change
   (`runs/post_route_trim.rst`).
+- The tree stage's first call of its early-register lift (`flow/cts.tcl`)
+  comes ahead of the definition of the delay-cell procedure that it may
+  call. On the current layout that call adds no delay cell, so the stage
+  runs; a tree whose early registers need delay there would stop with an
+  unknown command. Moving the definition up changes the tree stage's key and
+  reruns every later stage, so it waits for the next change that reruns the
+  tree.
 - The design's worst setup at slow is +0.013 ns (lane 0's phase loop). The
   margin above the specified 0.26 ns setup uncertainty and 5% OCV is thin.
 - Signals are routed on Metal2 to Metal5 only. On TopMetal1 the router left
@@ -305,7 +312,7 @@ and `signoff run --early` on the placed database.
 | `make units` | runs the unit benches under `tests/` |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `trim`, `trim2`, `skew`, `finish` | the physical flow, one database per stage in `build/flow/` |
-| `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`) |
+| `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`); in this and the later post-route stages, the steps that only read the database (the extraction at each corner, the reports) run side by side, each into its own log |
 | `make touchup` | the post-route touch-up after the ECO's antenna rounds (`build/flow/9_touchup.odb`) |
 | `make trim`, `make trim2` | the two passes of the post-route trim: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
 | `make skew` | clock skew set by name on the trim's routed database, each entry with its reason (`flow/useful_skew.tcl`), then routing, antennas and reports (`build/flow/9_skew.odb`) |
