@@ -7,6 +7,7 @@ source flow/settings_route.tcl
 set odb_file $::env(CLOCK_ODB)
 set corner $::env(CLOCK_CORNER)
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set guide [expr {[info exists ::env(CLOCK_GUIDE)] ? $::env(CLOCK_GUIDE) : ""}]
 set failures 0
 
 proc report {name ok detail} {
@@ -29,6 +30,16 @@ if {$spef ne ""} {
     }
     read_spef $spef
     set wires "extracted ([file tail $spef])"
+} elseif {$guide ne ""} {
+    # The global route's guides, turned back into routes by the router's guide reader (which warns, GRT-0008, that a guide is coarser than the route it came from), and the wires estimated on them as the global-route stage does
+    if {![file exists $guide]} {
+        puts "clock_tree_report: FAILED, no guides $guide"
+        exit 1
+    }
+    set_routing_layers -signal $route_bottom_layer-$route_top_layer
+    read_guides $guide
+    estimate_parasitics -global_routing
+    set wires "global route ([file tail $guide])"
 } else {
     estimate_parasitics -placement
     set wires "placement estimates"

@@ -321,7 +321,7 @@ and `signoff run --early` on the placed database.
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, the constraints of every mode, the scan chain description and a manifest in `build/flow/handoff/`; fails on a missing or empty view |
-| `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast on the tree stage's database (`build/flow/clock_tree_*.rpt`) |
+| `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast on the tree stage's database (`build/flow/clock_tree_*.rpt`); `CLOCK_ODB` with `CLOCK_SPEF` names another database and its extraction, or with `CLOCK_GUIDE` a global-routed database and its guides |
 | `make clock-tree-report-routed` | the same on the skew stage's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make check-layout` | hold buffers, scan wire share, port register skew and the floorplan items on the final database, and the utilization on the stitched database (the routed figure reported beside it) |
