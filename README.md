@@ -18,9 +18,10 @@ The chip is **not signed off**. On the current layout the sign-off command
 passes every check it runs (verdict below), including setup at the slow
 corner (+0.013 ns) and `electrical`. The project's own routed skew check
 fails: the core registers spread over 0.711 ns at slow against the
-specification's 0.40 ns. Four different attempts have missed that target
-(`runs/routed_clock_balance.rst`, `runs/clock_route_layers.rst`), so it stays in `signoff/pending` with its
-best figure and its cause. A rebuild of the current layout from an empty
+specification's 0.40 ns. Five different attempts have missed that target
+(`runs/routed_clock_balance.rst`, `runs/clock_route_layers.rst`,
+`runs/clock_net_bound.rst`), so it stays in `signoff/pending` with its best
+figure and its cause. A rebuild of the current layout from an empty
 build folder in a clean clone is under way (`runs/clean_rebuild.rst`): up to
 the post-route ECO, each stage's database equals the one behind these figures;
 the post-route stages and the sign-off batch have not run in it yet, so no
@@ -131,7 +132,7 @@ and its `make signoff` at `1e22316` (`runs/post_route_trim.rst`).
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
 | Cells | about 53,000 logic cells (specification, corrected from the first plan's 32,000; sign-off ceiling 64,000) | 54,488 logic cells, 113,412 with synthesis buffers; 81,836 standard cells placed and routed | sign-off `size`, `placement` |
 | Utilization, at global placement before the clock tree | 53% +-1 | 53.82% placed; 57.60% routed (sign-off figure), with the tree, repair and hold buffers, reported and not judged | `make check-layout`, sign-off `placement` |
-| Core register skew at slow (specification, Clock trees) | 0.40 ns | 0.329 ns at the tree stage with placement estimates. **Missed** after routing: 0.711 ns routed and extracted, after four attempts (`runs/routed_clock_balance.rst`, `runs/clock_route_layers.rst`); kept in `signoff/pending` | `make clock-tree-report`, `make clock-tree-report-routed` |
+| Core register skew at slow (specification, Clock trees) | 0.40 ns | 0.329 ns at the tree stage with placement estimates. **Missed** after routing: 0.711 ns routed and extracted, after five attempts (`runs/routed_clock_balance.rst`, `runs/clock_route_layers.rst`, `runs/clock_net_bound.rst`); kept in `signoff/pending` | `make clock-tree-report`, `make clock-tree-report-routed` |
 | Core aspect ratio, die | at most 1.2, die goal at most 10,145,254 um2 | 1.19; core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
 | Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside; fill on Activ, poly and Metal2 in bands along its west and south sides (density windows) | `make check-layout`, `make gds` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
@@ -186,7 +187,7 @@ Open:
 - The core register skew after routing is 0.711 ns at slow, against the
   0.40 ns target (specification, Clock trees); 0.329 ns at the tree stage
   with placement estimates. `make clock-tree-report-routed` fails on it, and
-  it stays in `signoff/pending` after four attempts:
+  it stays in `signoff/pending` after five attempts:
   - the tree stage's balance through the clock gates
     (`runs/clock_tree_balance.rst`), whose placement estimates err by an
     amount that spreads 0.34 to 0.38 ns from register to register, whatever
@@ -203,14 +204,19 @@ Open:
     against 0.783 ns), worse once routed (0.994 ns against 0.731 ns before
     the ECO), because the long tree nets and the pad's clock net took longer
     routes on the two layers that also carry the grid
-    (`runs/clock_route_layers.rst`).
+    (`runs/clock_route_layers.rst`);
+  - a bound of 250 um on the tree's net length, by repeaters that the tree
+    stage inserts before its balance (`flow/clock_bound.tcl`, not in the
+    flow): clock nets over 1 mm fell from 12 to 1 and the skew on the global
+    route's guides from 0.760 to 0.564 ns, but routed it was 0.785 ns against
+    the flow's 0.731 ns at the same stage, because a hop across a macro row
+    stays wherever a repeater cuts it and the bound added 0.57 ns of latency
+    (`runs/clock_net_bound.rst`).
 
   Setup and hold are computed with the routed clock and pass at every
-  corner, so the skew costs no timing that sign-off sees. The latest
-  registers' clock paths pass tree nets of 1.4 to 2 mm at the gated-branch
-  level; a bound on the tree's net length, or a balance loop with routing
-  and extraction inside it (about 50 minutes a round on this die), is what
-  remains.
+  corner, so the skew costs no timing that sign-off sees. A tree whose
+  clusters take the macro rows as boundaries, or a balance loop with routing
+  and extraction inside it, is what remains.
 - The ECO stage's own changed-net procedure still takes every net of a
   changed cell, so the touch-up's layout carries the whole-macro reroutes of
   its edits; the trim's pin-wise procedure replaces it there with the next
@@ -317,6 +323,7 @@ and `signoff run --early` on the placed database.
 | `make trim`, `make trim2` | the two passes of the post-route trim: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
 | `make skew` | clock skew set by name on the trim's routed database, each entry with its reason (`flow/useful_skew.tcl`), then routing, antennas and reports (`build/flow/9_skew.odb`) |
 | `flow/clock_swap.tcl` | trial, not in the flow: balance of the routed core register tree by master swaps, judged on the extraction (`runs/routed_clock_balance.rst`) |
+| `flow/clock_bound.tcl` | trial, not in the flow: a bound on the length of the core clock tree's nets by repeaters, sourced by the tree stage (`runs/clock_net_bound.rst`) |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
