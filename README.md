@@ -14,20 +14,18 @@ The picture is the GDS of the current layout (the skew-stage run of
 `1e22316`, below), with seal ring and fill, rendered by `make layout-render`
 (`scripts/layout_render.py`).
 
-The chip is **not signed off**. On the current layout the sign-off command
-passes every check it runs (verdict below), including setup at the slow
-corner (+0.013 ns) and `electrical`. The project's own routed skew check
-fails: the core registers spread over 0.711 ns at slow against the
-specification's 0.40 ns. Five different attempts have missed that target
-(`runs/routed_clock_balance.rst`, `runs/clock_route_layers.rst`,
-`runs/clock_net_bound.rst`), so it stays in `signoff/pending` with its best
-figure and its cause. A rebuild of the current layout from an empty
-build folder in a clean clone is under way (`runs/clean_rebuild.rst`): up to
-the post-route ECO, each stage's database equals the one behind these figures;
-the post-route stages and the sign-off batch have not run in it yet, so no
-sign-off verdict from a clean checkout exists. Release 1.0 (tag `v1.0`) is an older layout,
-SIGNOFF OPEN, with setup, 19 slew pins, one capacitance item and four fanout
-items open.
+The chip is **not signed off**. `make signoff` from a clean checkout, with an
+empty build folder, gives SIGNOFF PASS on the current layout
+(`runs/clean_rebuild.rst`, at `de19322`, whose flow inputs are those of
+`1e22316`): the sign-off command passes every check it runs, including setup
+at the slow corner (+0.013 ns) and `electrical`, and every figure equals the
+earlier run's. The project's own routed skew check fails: the core registers
+spread over 0.711 ns at slow against the specification's 0.40 ns. Five
+different attempts have missed that target (`runs/routed_clock_balance.rst`,
+`runs/clock_route_layers.rst`, `runs/clock_net_bound.rst`), so it stays in
+`signoff/pending` with its best figure and its cause. Release 1.0 (tag
+`v1.0`) is an older layout, SIGNOFF OPEN, with setup, 19 slew pins, one
+capacitance item and four fanout items open.
 
 ## Current layout: trim with pin-wise reroutes and one named skew
 
@@ -61,23 +59,23 @@ the trim's second pass; those stages' inputs are unchanged:
 | trim at `c9ce70d` | -0.014 ns, 1 endpoint (lane 0 FIR) | +0.032 ns | SIGNOFF OPEN, 29 passed, slack open |
 | skew stage at `1e22316` | +0.013 ns in func and mbist | +0.032 ns | SIGNOFF PASS, 29 passed |
 
-Sign-off of the current layout:
+Sign-off of the current layout, from `make signoff` in a clean clone with an
+empty build folder (`runs/clean_rebuild.rst`, at `de19322`):
 
-    SIGNOFF PASS lipari_demod: 29 passed; not applicable: lock, frozen,
-    rebuilt, levels, faults
+    SIGNOFF PASS lipari_demod: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
 
-The run was made in a second checkout of `1e22316` outside the project's
-folder, where the comparison with the locked limits has nothing to read, so
-`lock` reads not applicable there. `signoff run --only lock` in the project's
-own checkout, with the same lock files, passed 2 of 2 items. The own pending
-row `clock_skew` does not enter the verdict; it is why the chip is not signed
-off.
+Every figure equals that of the earlier run at `1e22316`, which was made in a
+checkout outside the project's folder where `lock` read not applicable (29
+passed); in the clean clone the locked limits are compared too. The own
+pending row `clock_skew` does not enter the verdict; it is why the chip is
+not signed off.
 
 The rest of the batch on the current layout:
 
 - DRC: 0 markers. LVS: 25 of 25 items.
 - IR drop: 0.49% at 102.1 mW, and 0.54% at 112.2 mW in memory BIST.
-- Scan shift: passes in 311 s.
+- Scan shift: passes (311 s at `1e22316`, 176 s in the clean rebuild).
 - Hand-off: 14 views.
 - `xcheck` passes 4 of 4, and `check-layout` passes.
 - The routed skew check fails: 0.711 ns.
@@ -119,7 +117,9 @@ The run record is `runs/release_1_0.rst`. The hand-off views are in
 ## Targets and results
 
 The figures in this table come from the current layout: the skew-stage run
-and its `make signoff` at `1e22316` (`runs/post_route_trim.rst`).
+and its `make signoff` at `1e22316` (`runs/post_route_trim.rst`), which the
+clean rebuild at `de19322` gave again, figure for figure
+(`runs/clean_rebuild.rst`).
 `runs/signoff.csv` holds the figures recorded at release 1.0, which this run's
 `record` check found within 2%. Rows that name another run say so.
 
@@ -169,14 +169,11 @@ corner with one named clock skew (sign-off `slack` passes), fill cells, the GDS
 with seal ring and metal fill, the hand-off views with the scan chain
 description and a manifest, the scan shift simulation of the final netlist
 with the chain description, the congestion map, the layout render, and
-release 1.0 with its sign-off. The clock pin slew and the IR drop of both
+release 1.0 with its sign-off, and `make signoff` from a clean checkout
+with SIGNOFF PASS (`runs/clean_rebuild.rst`). The clock pin slew and the IR drop of both
 cases, open in the second pass, pass on release 1.0.
 
 Open:
-- No `make signoff` from a clean checkout has finished. The clean rebuild of
-  `c7edce7` (`runs/clean_rebuild.rst`) reproduced every database through
-  the post-route ECO byte for byte and was at the touch-up when this record
-  was written; its remaining stages take about 6 h on this machine.
 - A stricter antenna check, the kit's deck without credit for a driver that
   only a higher metal joins, finds 4 gates over the ratio of 200 on the
   current GDS: 210.0 and 214.0 and 233.5 inside the SRAMs of banks 3 and 4
