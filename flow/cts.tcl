@@ -304,6 +304,41 @@ proc balance_tree {roots} {
 set balance_count 0
 balance_tree $core_roots
 
+# A buffer on a tree net for some of its sinks, at their centre
+proc hang_lift {net iterms} {
+    set block [ord::get_db_block]
+    set name clock_lift_[incr ::lift_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tap_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_x]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $iterms { $iterm connect $output }
+    set xs [lmap iterm $iterms { lindex [pin_center $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [pin_center $iterm] 1 }]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Put a delay cell ahead of a tap or lift buffer
+proc add_delay {buffer master} {
+    set block [ord::get_db_block]
+    set input [$buffer findITerm A]
+    set tap [$input getNet]
+    set name "[$buffer getName]_delay[incr ::delay_count]"
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_x]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $tap
+    [$delay findITerm X] connect $net
+    $input connect $net
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+}
+
 # Lift the early registers of a leaf
 # Balancing adds delay only ahead of a tree cell, so a register that shares its leaf net with late ones stays early (the core skew of the third pass, 0.479 ns, came from a few such registers). The registers that arrive well ahead of the target move to a buffer of their own on the same net, with delay cells ahead of it for the rest of the shortfall.
 proc lift_early_sinks {} {
@@ -346,23 +381,8 @@ proc lift_early_sinks {} {
     puts [format "Tree: %d early registers lifted behind %d buffers, registers %.3f to %.3f ns" $lifted $buffers [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
-# A buffer on a tree net for some of its sinks, at their centre
-proc hang_lift {net iterms} {
-    set block [ord::get_db_block]
-    set name clock_lift_[incr ::lift_count]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tap_buffer] $name]
-    set output [odb::dbNet_create $block ${name}_x]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach iterm $iterms { $iterm connect $output }
-    set xs [lmap iterm $iterms { lindex [pin_center $iterm] 0 }]
-    set ys [lmap iterm $iterms { lindex [pin_center $iterm] 1 }]
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
 set lift_count 0
+set delay_count 0
 lift_early_sinks
 
 # Mean arrival at the core registers
@@ -427,25 +447,6 @@ proc hang_load {name iterms {master ""}} {
     $buffer setPlacementStatus PLACED
     return $buffer
 }
-
-# Put a delay cell ahead of a tap buffer
-proc add_delay {buffer master} {
-    set block [ord::get_db_block]
-    set input [$buffer findITerm A]
-    set tap [$input getNet]
-    set name "[$buffer getName]_delay[incr ::delay_count]"
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_x]
-    $net setSigType CLOCK
-    $input disconnect
-    [$delay findITerm A] connect $tap
-    [$delay findITerm X] connect $net
-    $input connect $net
-    lassign [$buffer getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-}
-set delay_count 0
 
 # Shorten the delay ahead of a tap buffer by one step
 # The last delay cell becomes a buffer, or a buffer in the delay chain is taken out.

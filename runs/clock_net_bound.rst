@@ -33,7 +33,8 @@ driver.
 The trial
 ---------
 
-``flow/clock_bound.tcl`` (not in the flow) was sourced by the tree stage after
+``flow/clock_bound.tcl`` at ``b1e51b4`` (not in the flow) was sourced by the
+tree stage after
 the slew split and ahead of the first balance of the gated branches, in a
 scratch worktree built from an empty folder with the flow's other inputs:
 

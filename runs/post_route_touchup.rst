@@ -212,8 +212,9 @@ The routed core register skew is 0.700 ns at slow against 0.40 ns. With the
 release layout's extraction, the registers of the ungated trunk arrive 0.33 to
 0.48 ns earlier than the tree stage estimated, and those of the bank and pilot
 collars' gated read clocks 0.08 to 0.17 ns later (4.49 to 4.55 ns against a
-mean of 4.12 ns). A balance step on the extracted wires (``flow/rebalance.tcl``,
-not sourced by the flow) was tried as part of the touch-up, in a copy of the
+mean of 4.12 ns). A balance step on the extracted wires (``flow/rebalance.tcl``
+at ``0262aba``, not sourced by the flow) was tried as part of the touch-up,
+in a copy of the
 build folder and beside the third version:
 
 * it chose the 0.34 ns window (the target less 0.06 ns) that left the fewest

@@ -191,7 +191,8 @@ stays open:
   names, the touch-up's loops (``flow/trim.tcl`` and ``flow/touchup.tcl``),
   and its wire removal that of the ECO's repair step, as do the wire removal
   of the skew stage (``flow/useful_skew.tcl``) and of the swap trial
-  (``flow/clock_swap.tcl``); they were copied so that the stages before them
+  (``flow/clock_swap.tcl`` at ``1e22316``); they were copied so that the
+  stages before them
   kept their keys. They become shared procedures in the ECO's script with
   the next change that reruns the ECO.
 

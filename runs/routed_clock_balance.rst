@@ -10,8 +10,9 @@ changed by placement estimates (``runs/post_route_touchup.rst``, setup and
 hold worse). The estimates' error spreads 0.34 to 0.38 ns from register to
 register (``runs/post_route_trim.rst``).
 
-This third attempt changes no net. ``flow/clock_swap.tcl`` (not sourced by
-the flow) swaps the masters of the core register tree's buffers and delay
+This third attempt changes no net. ``flow/clock_swap.tcl`` at ``1e22316``
+(not sourced by the flow) swaps the masters of the core register tree's
+buffers and delay
 cells between ``sg13g2_buf_1`` to ``sg13g2_buf_16`` and the three
 ``sg13g2_dlygate4sd*_1`` cells, on the routed database with its slow
 extraction, so that each trial is judged on the routed wires. A cell whose
