@@ -58,7 +58,8 @@ TOUCHUP_KEY := $(call key,flow/touchup.tcl flow/eco.tcl flow/post_route.tcl,$(EC
 TRIM_KEY := $(call key,flow/trim.tcl flow/post_route.tcl,$(TOUCHUP_KEY))
 TRIM2_KEY := $(call key,flow/trim.tcl flow/trim_names.tcl flow/post_route.tcl,$(TRIM_KEY) second pass)
 SKEW_KEY := $(call key,flow/useful_skew.tcl flow/trim.tcl flow/post_route.tcl,$(TRIM2_KEY))
-FINISH_KEY := $(call key,flow/finish.tcl,$(SKEW_KEY))
+ANTENNA_KEY := $(call key,flow/antenna.tcl flow/eco.tcl flow/post_route.tcl,$(SKEW_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl,$(ANTENNA_KEY))
 GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
 PYTHON_EXE ?= python3
@@ -67,7 +68,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup trim trim2 skew finish gds flow check-floorplan signoff-early layout-picture congestion-map
+.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup trim trim2 skew antenna finish gds flow check-floorplan signoff-early layout-picture congestion-map
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -83,6 +84,7 @@ touchup: $(STAMPS)/touchup.$(TOUCHUP_KEY)
 trim: $(STAMPS)/trim.$(TRIM_KEY)
 trim2: $(STAMPS)/trim2.$(TRIM2_KEY)
 skew: $(STAMPS)/skew.$(SKEW_KEY)
+antenna: $(STAMPS)/antenna.$(ANTENNA_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 flow: place
@@ -269,7 +271,30 @@ $(STAMPS)/skew.$(SKEW_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(FLOW_B
 	$(call eco_route,9_skew.odb,9_skew)
 	rm -f $(STAMPS)/skew.* && touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/skew.$(SKEW_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
+ANTENNA_ECO = INPUT_ODB=9_antenna.odb OUTPUT_ODB=9_antenna.odb $(OPENROAD_ROUTE) flow/eco.tcl
+# Antenna protection at the collecting layer (flow/antenna.tcl) on the skew stage's routed database: each SRAM input
+# whose diode or driver joins above Metal2 gets its diode in the rows under its pin, and each standard-cell gate
+# traced near the ratio gets one beside it. The diodes' nets are routed and extracted, hold is repaired as in the
+# ECO with only the changed pins' nets rerouted, since the SRAM inputs' new routes are shorter, and the ECO's
+# routing, antenna and report steps and a trace of the result follow, which fails where the rule does not hold.
+$(STAMPS)/antenna.$(ANTENNA_KEY): $(STAMPS)/skew.$(SKEW_KEY) $(call missing,$(FLOW_BUILD)/9_antenna.odb)
+	ANTENNA_STEP=place ANTENNA_REPORT=9_antenna_trace_before.rpt INPUT_ODB=9_skew.odb OUTPUT_ODB=9_antenna.odb $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/9_antenna_place.log
+	ECO_STEP=route MODE=func CORNER=slow $(ANTENNA_ECO) 2>&1 | tee $(LOGS)/9_antenna_route_first.log
+	pids=; \
+	for corner in slow typ fast; do \
+	    ECO_STEP=extract MODE=func CORNER=$$corner $(ANTENNA_ECO) > $(LOGS)/9_antenna_extract_$$corner.log 2>&1 & $(BG); \
+	done; \
+	$(WAIT_ALL)
+	for mode in func shift capture; do \
+	    for corner in slow typ fast; do \
+	        ECO_NETS=pins MODE=$$mode CHECK=min CORNER=$$corner ECO_STEP=repair $(ANTENNA_ECO) 2>&1 | tee $(LOGS)/9_antenna_hold_$${mode}_$$corner.log || exit 1; \
+	    done; \
+	done
+	$(call eco_route,9_antenna.odb,9_antenna)
+	ANTENNA_STEP=trace ANTENNA_REPORT=9_antenna_trace.rpt INPUT_ODB=9_antenna.odb $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/9_antenna_trace.log
+	rm -f $(STAMPS)/antenna.* && touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/antenna.$(ANTENNA_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
 	rm -f $(STAMPS)/finish.* && touch $@
 
@@ -306,10 +331,10 @@ clock-tree-report: cts
 
 # The same report on the routed database of the last stage before the finish, with its extraction at each corner
 .PHONY: clock-tree-report-routed
-clock-tree-report-routed: skew
+clock-tree-report-routed: antenna
 	status=0; \
 	for corner in slow fast; do \
-	    CLOCK_ODB=$(FLOW_BUILD)/9_skew.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(FLOW_BUILD)/9_antenna.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
 	        $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_tree_routed_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
@@ -325,6 +350,11 @@ congestion-map: groute
 	BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -gui -threads $(NUM_CORES) flow/congestion_map.tcl 2>&1 | tee $(LOGS)/8_congestion.log
 	grep -q '^congestion_map: written' $(LOGS)/8_congestion.log
 	$(PYTHON_EXE) flow/congestion_picture.py $(FLOW_BUILD)/8_groute_congestion.csv $(FLOW_BUILD)/8_groute_congestion.png
+
+# Antenna reading of the final GDS with no credit for diffusion joined above the layer judged
+.PHONY: strict-antenna
+strict-antenna: gds
+	python3 scripts/strict_antenna.py $(FLOW_BUILD)/final/final.gds --top lipari_demod --out $(FLOW_BUILD)/strict_antenna --threads 8 2>&1 | tee $(LOGS)/12_strict_antenna.log
 
 signoff-early: place
 	signoff run signoff/lipari_demod.toml --early $(FLOW_BUILD)/5_place.odb

@@ -36,7 +36,7 @@ xcheck:
 # target fails at the end if any did.
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist scan-shift xcheck check-layout clock-tree-report clock-tree-report-routed congestion-map layout-render
+	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist strict-antenna scan-shift xcheck check-layout clock-tree-report clock-tree-report-routed congestion-map layout-render
 
 signoff-full: finish gds
 	$(SIGNOFF) -j 8 --out build/signoff/full

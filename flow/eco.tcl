@@ -49,7 +49,14 @@ if {$step eq "repair"} {
     }
 
     # Take the wires off every net whose pins changed or moved
-    set rerouted [unroute_nets [changed_cell_nets $before]]
+    # The ECO and the touch-up take every net of a changed cell, as their layouts were built. The antenna stage
+    # takes only the nets of the changed pins (ECO_NETS=pins), so that a hold buffer at an SRAM pin does not
+    # reroute the whole macro.
+    if {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) eq "pins"} {
+        set rerouted [unroute_nets [changed_pin_nets $before]]
+    } else {
+        set rerouted [unroute_nets [changed_cell_nets $before]]
+    }
     lassign [count_changed_cells $before] added resized
     puts "ECO cells: $added added, $resized resized, $rerouted nets to reroute"
 

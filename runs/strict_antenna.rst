@@ -1,18 +1,38 @@
-Antenna check with drivers joined on higher metal not counted (diagnostic)
-==========================================================================
+Antenna check with drivers joined on higher metal not counted
+=============================================================
 
 The sign-off ``antenna`` check and the router's ``check_antennas`` pass the
 current layout. The kit's antenna deck counts as protection any diffusion on
-the net, including a driver that only a higher metal joins to the gate; while
-the lower metals are etched, that driver is not yet connected. This run
-applies the kit's antenna deck with that credit taken away: a net fragment
-counts as protected only when a diode of more than 0.16 um2 is joined to the
-gate at or below the layer judged. The modified deck was made from the kit's
-deck by a text substitution in a scratch folder; neither it nor its report is
-kept in the repository.
+the net, including a diode or a driver that only a higher metal joins to the
+gate; while the lower metals are etched, that diffusion is not yet connected.
+This reading applies the kit's antenna deck with that credit taken away: a
+layer's ratio counts as protected only when a diode or driver of more than
+0.16 um2 is joined to the gate at or below that layer.
 
-Input: the GDS of the skew-stage run of ``1e22316`` (the current layout),
-KLayout in batch mode, deep mode, 2 threads, 1 h 35 min.
+``make strict-antenna`` runs it (``scripts/strict_antenna.py``). The script
+builds its deck at run time in the build folder from the kit's deck under
+``$PDK_ROOT`` by three text substitutions, each of which must match exactly
+once, and points the deck's script folder at the kit's, so no kit file is kept
+in the repository. It pins KLayout's thread count, and it fails on any
+marker, on a KLayout error or time-out, and on a report that is missing or
+cannot be read.
+
+The first reading was made by hand with the same substitutions, on the GDS of
+the skew-stage run of ``1e22316`` (deep mode, 2 threads, 1 h 35 min). The
+script then read the clean rebuild's GDS of ``de19322``, which is the same
+layout, and gave the same 36 markers in 47.3 min at 6 threads:
+
+.. code-block:: text
+
+   Strict antenna: .../final/final.gds, top lipari_demod, 6 threads, 47.3 min
+     Ant.b_Metal3: 4 markers, first at polygon: (1666.135,2220.885;...)
+     Ant.b_Metal4: 8 markers, first at polygon: (1666.135,2220.885;...)
+     Ant.b_Metal5: 8 markers, first at polygon: (1666.135,2220.885;...)
+     Ant.b_TopMetal1: 8 markers, first at polygon: (1666.135,2220.885;...)
+     Ant.b_TopMetal2: 8 markers, first at polygon: (1666.135,2220.885;...)
+   STRICT_ANTENNA FAIL: 36 markers in 5 categories on 8 gate polygons
+
+A missing GDS gives ``STRICT_ANTENNA FAIL: no GDS`` and exit status 1.
 
 Result
 ------
