@@ -1,0 +1,255 @@
+Status
+======
+
+The current layout of Lipari-DEMOD is the one that ``make signoff`` rebuilt
+from a clean checkout at ``de19322`` (``runs/clean_rebuild.rst``), with the
+flow inputs of the skew-stage run of ``1e22316``. The sign-off command passes
+it, and the project's own routed skew target is missed.
+
+Closed
+------
+
+These parts of the project are complete:
+
+* the specification and the interface, and the bit-exact reference model
+* the full RTL at ``LANES`` = 2, frozen at ``44f9bb8``. The specification
+  (RTL freeze) lists the changes since, with their reasons.
+* the top-level bench with its runs, and the memory BIST fault run
+* synthesis that keeps every RTL register under its name
+* the floorplan with pad ring, macro stacks and keep-out. The specification
+  (Pads and floorplan) derives the die area of 10.145 mm2 from the 53%
+  outline.
+* the power grid, with every supply pad feeding the core grid
+* scan flip-flop replacement, placement and scan chain stitching
+* clock trees balanced through the clock gates, and repair after the tree and
+  at global route
+* global and detailed routing with antenna repair
+* the post-route ECO, the touch-up (clock roots within the fanout limit), the
+  trim (slew, capacitance and fanout met in every mode and corner) and the
+  skew stage (setup at the slow corner met with one named clock skew, so
+  sign-off ``slack`` passes), described in ``runs/post_route_history.rst``
+* fill cells, and the GDS with seal ring and metal fill
+* the hand-off views with the scan chain description and a manifest
+* the scan shift simulation of the final netlist with the chain description
+* the congestion map and the layout render
+* release 1.0 with its sign-off (``runs/release_1_0.rst``), and ``make
+  signoff`` from a clean checkout with SIGNOFF PASS
+  (``runs/clean_rebuild.rst``)
+
+Open items
+----------
+
+The items below are open on the current layout, in the design or in its
+tests.
+
+Routed core register skew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification (Clock trees) limits the core register skew at slow to
+0.40 ns. The tree stage reads 0.329 ns with placement estimates, but after
+routing the core registers spread over 0.711 ns at slow (3.856 to 4.567 ns in
+the clean rebuild). ``make clock-tree-report-routed`` fails on this figure,
+and the item stays in ``signoff/pending`` with its best figure and its cause.
+Setup and hold are computed with the routed clock and pass at every corner,
+so the skew costs no timing that sign-off sees.
+
+Five attempts have missed the target. None was adopted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+     - Record
+   * - balance of the tree stage through the clock gates
+     - 0.329 ns with placement estimates, 0.711 ns routed. The
+       estimates' error spreads 0.34 to 0.38 ns from register to register,
+       whatever the clock wire values (``runs/post_route_trim.rst``).
+     - ``runs/clock_tree_balance.rst``
+   * - balance step on the routed tree that added and removed tree cells,
+       judged by placement estimates (``flow/rebalance.tcl`` at ``0262aba``)
+     - setup and hold worse
+     - ``runs/post_route_touchup.rst``
+   * - master swaps on the routed tree, judged on the extraction
+       (``flow/clock_swap.tcl`` at ``1e22316``)
+     - 0.451 ns judged, 0.613 ns routed, with hold at fast at -0.116 ns on
+       21 endpoints. The rerouted long clock nets took other routes, with up
+       to 0.14 ns of other wire delay.
+     - ``runs/routed_clock_balance.rst``
+   * - clock nets confined to Metal4 and Metal5, with the tree built on
+       their wire values
+     - better with the estimates and at global route (0.600 ns against
+       0.783 ns), worse once routed (0.994 ns against the flow's 0.731 ns
+       before the ECO). The long tree nets and the pad's clock net took longer
+       routes on the two layers that also carry the grid.
+     - ``runs/clock_route_layers.rst``
+   * - a bound of 250 um on the tree's net length, by repeaters that the tree
+       stage inserts before its balance (``flow/clock_bound.tcl`` at
+       ``b1e51b4``)
+     - clock nets over 1 mm fell from 12 to 1, and the skew on the global
+       route's guides from 0.760 to 0.564 ns. Routed, the skew was 0.785 ns
+       against the flow's 0.731 ns at the same stage, because a hop across a
+       macro row stays wherever a repeater cuts it, and the bound added
+       0.57 ns of latency.
+     - ``runs/clock_net_bound.rst``
+
+The latest registers' clock paths pass tree nets of 1.4 to 2 mm at the
+gated-branch level. Two approaches remain: a tree whose clusters take the
+macro rows as boundaries, or a balance loop with routing and extraction
+inside it.
+
+Strict antenna reading
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck gives credit for a driver that only a higher metal
+joins to the gate. Without that credit, a reading of the GDS of the
+skew-stage run of ``1e22316`` (the current layout) finds 4 gates over the
+ratio of 200 (``runs/strict_antenna.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Cumulative ratio
+   * - inside bank 3's SRAM, at a data input (``A_DIN[24]``)
+     - 210.0
+   * - inside bank 4's SRAM, in the address stage
+     - 214.0 and 233.5
+   * - a standard cell beside bank 4
+     - 200.4
+
+The sign-off ``antenna`` check, the kit's deck and the router's check pass
+these gates. The fix is a diode joined at or below the metal that collects
+the area. Release 1.1 adds a post-route antenna stage for it, judged by this
+reading (``make strict-antenna``). The item stays open until the release run
+has been made.
+
+Setup margin
+~~~~~~~~~~~~
+
+The worst setup at slow is +0.013 ns, on lane 0's phase loop, in the clean
+rebuild at ``de19322`` as at ``1e22316``. The margin
+above the specified 0.26 ns setup uncertainty and 5% OCV is thin.
+
+Signal layers
+~~~~~~~~~~~~~
+
+Signals are routed on Metal2 to Metal5 only. With TopMetal1 open to signals,
+the router left 140 markers over the banks after 15 passes
+(``runs/route_first.rst``), and at global route the north read bus got worse
+(design review, finding R3).
+
+Fill beside the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill covers bands along the west and south sides of the keep-out on Activ,
+poly and Metal2, because the 800 um density windows need them. The keep-out
+is otherwise empty.
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+The kit's extra DRC rules are left out of the sign-off configuration, as is
+usual for a release of this size, because one of their decks ran four hours
+on this die. They were run in full once, on the first pass's GDS, and found
+only the slit rule on the 60 um pad straps, which are now split into fingers
+under 30 um. They have not been run on the release GDS.
+
+Lane loop retiming
+~~~~~~~~~~~~~~~~~~
+
+A trial retimed the lane loop's multiplier, with Booth digits in the factor
+registers and an explicit carry-save tree. It took the loop's endpoints off
+the worst list at global route, but the chip's worst slack stayed at
+-0.91 ns on lane 1's FIR (``runs/lane_loop_retiming.rst``). Its equivalence
+proof against the current loop is undecided, and it is not in the release.
+
+Memory BIST fault run
+~~~~~~~~~~~~~~~~~~~~~
+
+The memory BIST fault run checks ``done`` against the fail bits only as often
+as the TAP polls, every 46 to 115 core cycles. A ``done`` that comes a few
+cycles early is therefore not caught there. The test unit's bench checks that
+ordering.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three mutants survive with no test, because no behaviour that the
+specification states can show them:
+
+* a redundant term in the first-strobe logic (``slot_control.sv:49``)
+* a fetch flag that is rewritten before it is read (``lane_fetch.sv:162``)
+* the output queue's reservation limit, which only reorders words of two
+  lanes (``output_unit.sv:86``)
+
+A fourth survivor of an earlier draw, a collar read flag without reset whose
+read data no reader takes, still has no test.
+
+Detector
+~~~~~~~~
+
+The detector's hard-limited metric saturates at 64 and takes the earlier of
+two equal offsets, so a burst can be synchronized one sample early. This
+happened on 5 of the 43 bursts of the bench cases. The lanes still converge,
+but the amplitude estimate halves, and one 8PSK burst of the ``mixed`` case
+has 5 bit errors in the model.
+
+With ``SYNC_MIN`` at its reset value of 52, about 0.1% of noise-only units are
+still taken as bursts (front end self test). The integration notes (Soft-bit
+receiver) give what a receiver must do about both behaviours.
+
+Scan test
+~~~~~~~~~
+
+Scan shift is simulated without delays, so scan timing rests on the shift and
+capture sign-off modes. In capture cycles the macros act as in function. The
+tester must hold ``jtag_trst_n`` high in test mode, because it also clears
+the MBIST start synchronizer, three of whose flops sit in a chain. After a
+scan test, ``A_BIST_EN`` takes the ``bist_mode`` value that the test left
+until ``rst_n`` is pulsed, as the test procedure does.
+
+Soft-bit output gate
+~~~~~~~~~~~~~~~~~~~~
+
+The soft-bit outputs are gated low in test mode in the RTL and are also
+selected by the stitched scan-out mux, which makes the RTL gate redundant in
+the layout. The gate is left in, because it changes nothing in either mode.
+
+Sign-off under load
+~~~~~~~~~~~~~~~~~~~
+
+At the tag ``v1.0``, the full sign-off run beside a CI run failed ``rtl``
+once. It paired the registers differently and took twice as long. The same
+check alone at the tag, on an idle machine, passed 7 of 7 items, as it did in
+both runs before (``runs/release_1_0.rst``). You should give ``make signoff``
+the machine to itself.
+
+Addressed by release 1.1
+------------------------
+
+Release 1.1 addresses three weaknesses of the current flow. Its run has not
+been made, and its record will be ``runs/release_1_1.rst``.
+
+* Changed-net procedure and copied loops. The ECO stage's changed-net
+  procedure takes every net of a changed cell, so the touch-up's layout
+  carries the whole-macro reroutes of its edits. The trim lists its nets pin
+  by pin with a procedure of its own, which ends as the ECO's does. Its SRAM input and detour loops repeat
+  those of the touch-up under other names, and the wire removal of the trim,
+  the skew stage and the swap trial repeats that of the ECO, because they
+  were copied to keep the keys of the stages before them
+  (``runs/post_route_trim.rst``). Release 1.1 moves the shared post-route
+  procedures into ``flow/post_route.tcl``. The ECO and the touch-up keep
+  their whole-cell reroute, because changing it would change the layout.
+* Definition order of the tree stage. The first call of the early-register
+  lift in ``flow/cts.tcl`` comes ahead of the definition of the delay-cell
+  procedure that it may call. On the current layout that call adds no delay
+  cell, and the stage runs. A tree whose early registers need delay there
+  stops with an unknown command, as the bound trial did
+  (``runs/clock_net_bound.rst``). Moving the definition up changes the tree
+  stage's key and reruns every later stage. In release 1.1 the tree stage
+  defines its procedures before it uses them.
+* Trial scripts in the flow folder. ``flow/rebalance.tcl``,
+  ``flow/clock_swap.tcl`` and ``flow/clock_bound.tcl`` are not sourced by
+  the flow. Release 1.1 removes them from ``flow/``, and the records cite
+  them at the commit where they ran.
