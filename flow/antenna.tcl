@@ -234,6 +234,44 @@ proc trace_net {net elements {top_level 5}} {
     return $report
 }
 
+# Wires of one layer that a gate collects through the layers up to it
+proc component_wires {elements iterm level} {
+    set count [llength $elements]
+    array set parents {}
+    for {set i 0} {$i < $count} {incr i} {
+        set parents($i) $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $elements $i] bottom top x0 y0 x1 y1
+        if {$top > $level} continue
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $elements $j] other_bottom other_top u0 v0 u1 v1
+            if {$other_top > $level || $other_top < $bottom || $other_bottom > $top} continue
+            if {$u0 > $x1 || $u1 < $x0 || $v0 > $y1 || $v1 < $y0} continue
+            set a [find_root parents $i]
+            set b [find_root parents $j]
+            if {$a != $b} {
+                set parents($a) $b
+            }
+        }
+    }
+    set root ""
+    for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $elements $i 6] eq $iterm} {
+            set root [find_root parents $i]
+            break
+        }
+    }
+    set wires {}
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $elements $i] bottom top x0 y0 x1 y1 pin
+        if {$bottom == $level && $top == $level && $pin eq "" && [find_root parents $i] == $root} {
+            lappend wires [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return $wires
+}
+
 # Trace every SRAM input and every standard-cell gate whose net may reach the ratio
 # A standard-cell net is traced when its whole metal would reach a fifth of the ratio on its smallest gate, since
 # no part of it can collect more than that.
@@ -517,6 +555,89 @@ if {$antenna_step eq "place"} {
     set changed [changed_pin_nets $before]
     set rerouted 0
     foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "Antenna: $rerouted nets to reroute"
+    write_db $build_dir/$::env(OUTPUT_ODB)
+    log_time "done"
+}
+
+# Add a diode under the collecting wire of each gate that still breaks the rule once routed
+# The first diode of such a gate found no free site under its pin's track, and the router joined it across on
+# Metal3. The routed wire that the gate collects on its first collecting layer is known now, so the new diode
+# goes in a free site whose pin lies under a vertical stretch of that wire, nearest the gate, and the net is
+# routed again.
+if {$antenna_step eq "gates"} {
+    set diode_master [[ord::get_db] findMaster $antenna_cell]
+    set diode_width [$diode_master getWidth]
+    set diode_height [$diode_master getHeight]
+    set diode_pin_offset [expr {round(0.68 * $dbu)}]
+
+    remove_fillers
+    set before [cell_states]
+    set rows [row_map]
+    set taken [taken_spans]
+    set added 0
+    foreach entry [trace_design] {
+        lassign $entry name iterm area joined cumulative collecting
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![breaks_rule $joined $cumulative $collecting]} continue
+        set net [$iterm getNet]
+        set level [lindex $collecting 0]
+        set box [$iterm getBBox]
+        set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # Sites whose diode pin lies under a vertical stretch of the wire, nearest the gate first
+        set candidates {}
+        foreach wire [component_wires [net_elements $net] $iterm $level] {
+            lassign $wire x0 y0 x1 y1
+            if {$y1 - $y0 <= $x1 - $x0} continue
+            set track_x [expr {($x0 + $x1) / 2}]
+            dict for {y row_list} $rows {
+                if {$y1 < $y + round(1.5 * $dbu) || $y0 > $y + round(2.3 * $dbu)} continue
+                foreach row $row_list {
+                    lassign $row row_x0 row_x1 orient site
+                    set x [expr {$row_x0 + round(double($track_x - $diode_pin_offset - $row_x0) / $site) * $site}]
+                    if {$x < $row_x0 || $x + $diode_width > $row_x1} continue
+                    lappend candidates [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $orient]
+                }
+            }
+        }
+        set site {}
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate cost x y orient
+            if {[span_free [dict_value $taken $y {}] $x [expr {$x + $diode_width}]]} {
+                dict lappend taken $y [list $x [expr {$x + $diode_width}]]
+                set site [list $x $y $orient]
+                break
+            }
+        }
+        if {![llength $site]} {
+            puts "Antenna: no free site under the wire that [$inst getName]/[[$iterm getMTerm] getName] collects, nearest site to the pin taken"
+            set site [diode_site $gate_x [[$inst getBBox] yMin] both [expr {round(8 * $diode_height)}] [expr {2 * $diode_height}] 40]
+        }
+        if {![llength $site]} {
+            stage_error "antenna: no site for a diode at [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set diode [odb::dbInst_create $block $diode_master antenna_wire_$added]
+        [$diode findITerm A] connect $net
+        lassign $site x y orient
+        $diode setOrient $orient
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        puts [format "Antenna: %s/%s traced at %.1f, collecting on layer %d, diode under its wire at %.2f %.2f" \
+            [$inst getName] [[$iterm getMTerm] getName] $cumulative $level [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr added
+    }
+    puts "Antenna: $added diodes added under collecting wires"
+    global_connect
+    check_placement -verbose
+    set rerouted 0
+    foreach net [changed_pin_nets $before] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rerouted
