@@ -274,8 +274,9 @@ $(STAMPS)/skew.$(SKEW_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(FLOW_B
 ANTENNA_ECO = INPUT_ODB=9_antenna.odb OUTPUT_ODB=9_antenna.odb $(OPENROAD_ROUTE) flow/eco.tcl
 # Antenna protection at the collecting layer (flow/antenna.tcl) on the skew stage's routed database: each SRAM input
 # whose diode or driver joins above Metal2 gets its diode in the rows under its pin, and each standard-cell gate
-# traced near the ratio gets one beside it. The diodes' nets are routed and extracted, and hold is repaired as in
-# the ECO with only the changed pins' nets rerouted, since the SRAM inputs' new routes are shorter. A gate that
+# traced near the ratio gets one beside it. The diodes' nets are routed and extracted, the slew and capacitance
+# that the diodes add are repaired with the trim's edits, and hold is repaired as in the ECO with only the changed
+# pins' nets rerouted, since the SRAM inputs' new routes are shorter. A gate that
 # still breaks the rule on its routed wires gets a second diode under the wire it collects, and the ECO's
 # routing, antenna and report steps and a trace of the result follow, which fails where the rule does not hold.
 $(STAMPS)/antenna.$(ANTENNA_KEY): $(STAMPS)/skew.$(SKEW_KEY) $(call missing,$(FLOW_BUILD)/9_antenna.odb)
@@ -286,6 +287,7 @@ $(STAMPS)/antenna.$(ANTENNA_KEY): $(STAMPS)/skew.$(SKEW_KEY) $(call missing,$(FL
 	    ECO_STEP=extract MODE=func CORNER=$$corner $(ANTENNA_ECO) > $(LOGS)/9_antenna_extract_$$corner.log 2>&1 & $(BG); \
 	done; \
 	$(WAIT_ALL)
+	ANTENNA_STEP=electrical INPUT_ODB=9_antenna.odb OUTPUT_ODB=9_antenna.odb $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/9_antenna_electrical.log
 	for mode in func shift capture; do \
 	    for corner in slow typ fast; do \
 	        ECO_NETS=pins MODE=$$mode CHECK=min CORNER=$$corner ECO_STEP=repair $(ANTENNA_ECO) 2>&1 | tee $(LOGS)/9_antenna_hold_$${mode}_$$corner.log || exit 1; \

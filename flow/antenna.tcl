@@ -503,7 +503,7 @@ if {$antenna_step eq "place"} {
             }
         }
         if {$diode eq ""} {
-            set diode [odb::dbInst_create $block $diode_master antenna_pin_$added]
+            set diode [odb::dbInst_create $block $diode_master antenna_diode_$added]
             [$diode findITerm A] connect [$iterm getNet]
             incr added
         } else {
@@ -644,6 +644,65 @@ if {$antenna_step eq "gates"} {
         }
     }
     puts "Antenna: $rerouted nets to reroute"
+    write_db $build_dir/$::env(OUTPUT_ODB)
+    log_time "done"
+}
+
+# Repair the slew and capacitance that the diodes added
+# The diodes at the SRAM pins and the new ones load their nets, and on the trial of this stage 14 SRAM inputs of
+# bank 9 rose to 0.62 ns against their limit of 0.5952 ns and the BIST address register's bit 2 drove 358 fF
+# against 300 fF at slow. The trim's edits repair them on the extracted routes: a buffer beside each SRAM input
+# over 85% of its limit, which takes the pin's diode along, and a strong buffer beside the driver of each
+# standard-cell net over 90% of the slew limit or over its capacitance limit.
+if {$antenna_step eq "electrical"} {
+    remove_fillers
+    set before [cell_states]
+    load_parasitics slow
+    report_figures "antenna before the electrical repair"
+
+    # Buffer the SRAM inputs, and move each one's diode to its new net
+    set macro_nets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set macro_nets $iterm [$iterm getNet]
+            }
+        }
+    }
+    lassign [buffer_macro_inputs antenna 0.85] buffered unslewed
+    puts "Macro inputs: $buffered pins buffered, $unslewed pins without a slew (held constant)"
+    set halo [expr {round($macro_halo * $dbu)}]
+    dict for {iterm old_net} $macro_nets {
+        set net [$iterm getNet]
+        if {$net eq $old_net} continue
+        set box [$iterm getBBox]
+        set nearest ""
+        set diode ""
+        foreach other [$old_net getITerms] {
+            if {[[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
+            set other_box [$other getBBox]
+            set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+            if {$distance <= $halo && ($nearest eq "" || $distance < $nearest)} {
+                set nearest $distance
+                set diode $other
+            }
+        }
+        if {$diode ne ""} {
+            $diode disconnect
+            $diode connect $net
+        }
+    }
+
+    # Buffer the standard-cell nets over their slew or capacitance limit
+    estimate_nets [changed_pin_nets $before]
+    buffer_slow_nets antenna include
+
+    legalize_buffers $before
+    set rerouted [unroute_nets [changed_pin_nets $before]]
+    lassign [count_changed_cells $before] added resized
+    puts "Antenna: $added buffers added, $rerouted nets to reroute"
+    report_figures "antenna after the electrical repair"
     write_db $build_dir/$::env(OUTPUT_ODB)
     log_time "done"
 }

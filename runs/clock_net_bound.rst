@@ -49,8 +49,8 @@ scratch worktree built from an empty folder with the flow's other inputs:
 
 The tree stage's first early-register lift needed delay cells in this trial
 and stopped on the undefined procedure ``add_delay`` (defined later in
-``flow/cts.tcl``); the trial moved the definition up. That ordering is listed
-as an open weakness in the README.
+``flow/cts.tcl``); the trial moved the definition up. The flow's tree stage
+defines it before the first call since ``d680808``.
 
 The tree stage added 159 repeaters on 68 nets. Then the tree's repair, global
 route with repair and antennas, and detailed route ran as in the flow (6

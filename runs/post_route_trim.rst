@@ -193,8 +193,8 @@ stays open:
   of the skew stage (``flow/useful_skew.tcl``) and of the swap trial
   (``flow/clock_swap.tcl`` at ``1e22316``); they were copied so that the
   stages before them
-  kept their keys. They become shared procedures in the ECO's script with
-  the next change that reruns the ECO.
+  kept their keys. Since ``d680808`` they are shared procedures in
+  ``flow/post_route.tcl``, with the layouts unchanged.
 
 Third run: nets rerouted pin by pin, sizing only
 ------------------------------------------------

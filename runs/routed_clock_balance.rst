@@ -106,7 +106,7 @@ reroutes are predictable, which means routing and extraction inside the
 balance loop (about 50 minutes a round on this die) or a tree whose long nets
 are routed on fixed tracks before the rest.
 
-The swap script stays in the repository for that loop. One useful property
+The swap script can be taken from ``1e22316`` for that loop. One useful property
 came out of it and went into the flow: a master swap on a cell whose nets are
 short is stable when rerouted, which the deliberate skew stage
 (``flow/useful_skew.tcl``) relies on.
