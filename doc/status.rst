@@ -119,10 +119,13 @@ ratio of 200 (``runs/strict_antenna.rst``):
      - 200.4
 
 The sign-off ``antenna`` check, the kit's deck and the router's check pass
-these gates. The fix is a diode joined at or below the metal that collects
-the area. Release 1.1 adds a post-route antenna stage for it, judged by this
-reading (``make strict-antenna``). The item stays open until the release run
-has been made.
+these gates. Their diodes and drivers join them only through short hops on
+Metal4, above the Metal3 that collects the area. The antenna stage
+(``flow/antenna.tcl``, ``runs/antenna_stage.rst``) moves each such SRAM input
+net's diodes into the rows under the pins and gives each standard-cell gate
+traced near the ratio a diode under its wire. On a trial from the current
+layout's skew-stage database, the reading of the resulting GDS finds 0
+markers. The item stays open until the release run's GDS has been read.
 
 Setup margin
 ~~~~~~~~~~~~
@@ -225,31 +228,27 @@ check alone at the tag, on an idle machine, passed 7 of 7 items, as it did in
 both runs before (``runs/release_1_0.rst``). You should give ``make signoff``
 the machine to itself.
 
-Addressed by release 1.1
-------------------------
+Addressed for release 1.1
+-------------------------
 
-Release 1.1 addresses three weaknesses of the current flow. Its run has not
-been made, and its record will be ``runs/release_1_1.rst``.
+Three weaknesses of the flow's scripts are fixed since ``d680808``, with the
+layout unchanged:
 
-* Changed-net procedure and copied loops. The ECO stage's changed-net
-  procedure takes every net of a changed cell, so the touch-up's layout
-  carries the whole-macro reroutes of its edits. The trim lists its nets pin
-  by pin with a procedure of its own, which ends as the ECO's does. Its SRAM input and detour loops repeat
-  those of the touch-up under other names, and the wire removal of the trim,
-  the skew stage and the swap trial repeats that of the ECO, because they
-  were copied to keep the keys of the stages before them
-  (``runs/post_route_trim.rst``). Release 1.1 moves the shared post-route
-  procedures into ``flow/post_route.tcl``. The ECO and the touch-up keep
-  their whole-cell reroute, because changing it would change the layout.
-* Definition order of the tree stage. The first call of the early-register
-  lift in ``flow/cts.tcl`` comes ahead of the definition of the delay-cell
-  procedure that it may call. On the current layout that call adds no delay
-  cell, and the stage runs. A tree whose early registers need delay there
-  stops with an unknown command, as the bound trial did
-  (``runs/clock_net_bound.rst``). Moving the definition up changes the tree
-  stage's key and reruns every later stage. In release 1.1 the tree stage
-  defines its procedures before it uses them.
-* Trial scripts in the flow folder. ``flow/rebalance.tcl``,
-  ``flow/clock_swap.tcl`` and ``flow/clock_bound.tcl`` are not sourced by
-  the flow. Release 1.1 removes them from ``flow/``, and the records cite
-  them at the commit where they ran.
+* The post-route procedures are one script, ``flow/post_route.tcl``, which
+  the ECO, touch-up, trim, skew and antenna stages source. The trim no longer
+  reads the touch-up's text for its procedures, and the SRAM input, slow-net
+  and wire removal loops are shared procedures. The ECO and the touch-up keep
+  their whole-cell reroute (``changed_cell_nets``), because changing it would
+  change the layout; the trim, the skew stage and the antenna stage reroute
+  pin by pin (``changed_pin_nets``).
+* The tree stage (``flow/cts.tcl``) defines its lift and delay procedures
+  before the first call that can reach them.
+* ``flow/`` holds only what the flow runs. The trial scripts are cited in
+  their records at the commit where they ran: ``flow/rebalance.tcl`` at
+  ``0262aba``, ``flow/clock_swap.tcl`` at ``1e22316`` and
+  ``flow/clock_bound.tcl`` at ``b1e51b4``.
+
+Single stages rerun with the new scripts from the clean rebuild's inputs gave
+databases identical to the clean rebuild's: the tree stage, the touch-up, the
+trim, the trim's second pass and the skew stage. The ECO stage was not rerun
+alone, and the release run compares it.

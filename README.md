@@ -53,6 +53,7 @@ found them within 2% of release 1.0's figures in `runs/signoff.csv`.
 | Clock pin slew | 150 ps at typical | 67 ps at most | sign-off `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, 37 of 37 items | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass, with no short, open or router marker | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
+| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 4 gates on the current layout (200.4 to 233.5). 0 on the antenna stage's trial from its skew-stage database ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (extra rules not run). LVS 25 of 25 items | sign-off `drc`, `lvs` |
 
 ## Status
@@ -70,11 +71,14 @@ Open, with details in [status](doc/status.rst):
   master swaps on the extraction ([swaps](runs/routed_clock_balance.rst)),
   clock nets on Metal4 and Metal5 ([layers](runs/clock_route_layers.rst)) and
   a bound on the tree's net length ([bound](runs/clock_net_bound.rst)).
-- A strict antenna reading of the current GDS, with no credit for diffusion
-  joined above the layer judged, finds 4 gates over the ratio of 200 (210.0,
-  214.0 and 233.5 inside the SRAMs of banks 3 and 4, 200.4 beside bank 4) that
-  sign-off `antenna` passes ([strict antenna](runs/strict_antenna.rst)). It
-  stays open until the release 1.1 run.
+- A strict antenna reading of the current GDS (`make strict-antenna`), with
+  no credit for diffusion joined above the layer judged, finds 4 gates over
+  the ratio of 200 (210.0, 214.0 and 233.5 inside the SRAMs of banks 3 and 4,
+  200.4 beside bank 4) that sign-off `antenna` passes
+  ([strict antenna](runs/strict_antenna.rst)). The antenna stage fixes them:
+  on a trial from the current layout's skew-stage database the reading finds
+  0 markers ([antenna stage](runs/antenna_stage.rst)). It stays open until
+  the release 1.1 run has read its own GDS.
 - The setup margin at slow is thin against the specified 0.26 ns setup
   uncertainty and 5% OCV.
 - Signals use Metal2 to Metal5 only ([first route](runs/route_first.rst)),
@@ -90,19 +94,26 @@ Open, with details in [status](doc/status.rst):
 
 ## Release 1.1 (in preparation)
 
-Release 1.1 adds a post-route antenna stage after the skew stage
-(`make antenna`), which joins diodes at or below the metal that collects the
-area and is judged by the strict antenna reading (`make strict-antenna`). It
-addresses three weaknesses of the flow ([status](doc/status.rst)) with shared
-post-route procedures in `flow/post_route.tcl`, a tree stage that defines its
-procedures before their use, and the trial scripts out of `flow/`. The ECO
-and the touch-up keep their whole-cell reroute, because changing it would
-change the layout.
+Release 1.1 adds the antenna stage after the skew stage (`make antenna`,
+[record](runs/antenna_stage.rst)). It traces each routed net as the metals
+are etched, moves the diodes of every SRAM input net whose diode or driver
+joins above Metal2 into the rows under the pins, gives each standard-cell gate
+traced near the ratio a diode under its wire, and then repairs the slew,
+capacitance and hold that the diodes change. The strict antenna reading
+(`make strict-antenna`) joins the sign-off batch. The release also has the
+post-route procedures in one script (`flow/post_route.tcl`), a tree stage
+that defines its procedures before it uses them, and only the flow's own
+scripts in `flow/` ([status](doc/status.rst)). Single stages rerun with these
+scripts gave databases identical to the clean rebuild's.
 
-The release run has not been made yet, and its record will be
-`runs/release_1_1.rst`. Until then the figures are those of the clean rebuild
-at `de19322` ([clean rebuild](runs/clean_rebuild.rst)), whose `make signoff`
-from a clean checkout printed:
+The release run has started from a clean checkout of `f829a21` with an empty
+build folder. Its stage databases from synthesis to the detailed route equal
+the checksums of the clean rebuild. The antenna stage took its electrical
+repair and its second diode after the run had started (`bf0b0db`), so the run
+takes those commits in before it reaches that stage, and its record
+(`runs/release_1_1.rst`) will say which stages ran at which commit. Until then
+the figures are those of the clean rebuild at `de19322`
+([clean rebuild](runs/clean_rebuild.rst)), whose `make signoff` printed:
 
     SIGNOFF PASS lipari_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -145,14 +156,14 @@ on the synthesized netlist and `signoff run --early` on the placed database.
 | `make touchup` | the post-route touch-up after the ECO's antenna rounds (`build/flow/9_touchup.odb`) |
 | `make trim`, `make trim2` | the two passes of the post-route trim: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
 | `make skew` | clock skew set by name on the trim's routed database, each entry with its reason (`flow/useful_skew.tcl`), then routing, antennas and reports (`build/flow/9_skew.odb`) |
-| `make antenna` | the post-route antenna stage after the skew stage, which joins diodes at or below the metal that collects the antenna area |
+| `make antenna` | the post-route antenna stage after the skew stage: diodes joined at or below the metal that collects the antenna area, the slew, capacitance and hold repairs they need, and a trace of the result (`build/flow/9_antenna.odb`, `9_antenna_trace.rpt`) |
 | `make strict-antenna` | the strict antenna reading of the final GDS (`scripts/strict_antenna.py`), the kit's antenna deck without credit for diffusion joined above the layer judged. It fails on any marker |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, the constraints of every mode, the scan chain description and a manifest in `build/flow/handoff/`. It fails on a missing or empty view |
 | `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast on the tree stage's database (`build/flow/clock_tree_*.rpt`). `CLOCK_ODB` with `CLOCK_SPEF` names another database and its extraction, or with `CLOCK_GUIDE` a global-routed database and its guides |
-| `make clock-tree-report-routed` | the same on the skew stage's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
+| `make clock-tree-report-routed` | the same on the antenna stage's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make check-layout` | hold buffers, scan wire share, port register skew and the floorplan items on the final database, and the utilization on the stitched database (the routed figure reported beside it) |
 | `make scan-shift` | flushes patterns through all 16 chains of the final netlist with the chain description, and checks that no macro enable toggles during shift (Icarus) |
