@@ -251,4 +251,5 @@ layout unchanged:
 Single stages rerun with the new scripts from the clean rebuild's inputs gave
 databases identical to the clean rebuild's: the tree stage, the touch-up, the
 trim, the trim's second pass and the skew stage. The ECO stage was not rerun
-alone, and the release run compares it.
+alone. The release run's databases, built with these scripts from an empty
+build folder, equal the clean rebuild's from synthesis through the ECO stage.

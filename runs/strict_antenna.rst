@@ -70,17 +70,21 @@ area over gate area, limit 200):
 None has a diode joined below the layer judged. Three lie within 10% of the
 limit; the fourth, in bank 4's address stage, is 17% over it.
 
-Cause and next step
--------------------
+Cause and fix
+-------------
 
+The trace of the routed wires (``runs/antenna_stage.rst``) finds the cause.
 The global route stage puts a diode beside every SRAM input
-(``flow/groute.tcl``), and the router's check passes all four nets. In the
-deck's reading, no diode and no driver is joined to these gates at or below
-the metal that collects the area, so either the diode's joint lies above it
-or, for the standard cell's input, the net has no diode at all; which holds
-for each net has not been traced in the routed wires. The kit's deck and the
-router's check both count a joint on a higher metal. The fix is a diode joined on Metal1 or Metal2 at these four
-gates' pins (the macros' input pins for three of them), as a named step
-after the skew stage with the changed nets rerouted, judged by this deck
-again. It is not made in this run: any change to the layout needs the
-sign-off run again.
+(``flow/groute.tcl``), and legalization moved each one beyond the macro's
+40 um halo, about 50 um from its pin. The router then joined it wherever it
+was cheapest, and for three of the four gates the diode and the driver reach
+the Metal3 that collects the area only through short hops on Metal4. The
+standard cell's input ``_188738_/B1`` has its driver joined on Metal5. Both
+the kit's deck and ``check_antennas`` credit a joint on any layer, so neither
+sees these gates.
+
+The antenna stage after the skew stage moves the diodes of every such SRAM
+input net into the rows under the pins and gives each standard-cell gate
+traced near the ratio a diode under its wire. On a trial from the clean
+rebuild's skew-stage database, this reading of the resulting GDS finds 0
+markers.

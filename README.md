@@ -53,7 +53,7 @@ found them within 2% of release 1.0's figures in `runs/signoff.csv`.
 | Clock pin slew | 150 ps at typical | 67 ps at most | sign-off `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, 37 of 37 items | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass, with no short, open or router marker | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 4 gates on the current layout (200.4 to 233.5). 0 on the antenna stage's trial from its skew-stage database ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
+| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 4 gates on the current layout (200.4 to 233.5). 0 markers on the antenna stage's trial at `bf0b0db` from its skew-stage database, with sign-off's layout and timing checks passing there (setup +0.013 ns, hold +0.047 ns) ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (extra rules not run). LVS 25 of 25 items | sign-off `drc`, `lvs` |
 
 ## Status
@@ -107,7 +107,7 @@ scripts in `flow/` ([status](doc/status.rst)). Single stages rerun with these
 scripts gave databases identical to the clean rebuild's.
 
 The release run has started from a clean checkout of `f829a21` with an empty
-build folder. Its stage databases from synthesis to the detailed route equal
+build folder. Its stage databases from synthesis through the ECO stage equal
 the checksums of the clean rebuild. The antenna stage took its electrical
 repair and its second diode after the run had started (`bf0b0db`), so the run
 takes those commits in before it reaches that stage, and its record
