@@ -145,7 +145,11 @@ machine), from the clean rebuild's skew-stage database:
        capture needed none
    * - second diodes
      - 8 gates, among them the scan enable input of lane 1's clock gate
-       (202.0) and clock gate enables in lane 0's fetch
+       (202.0) and clock gate enables in lane 0's fetch. Six of them traced
+       at 330 to 430 at this step, far above their figures before the
+       electrical and hold repairs, on nets whose drivers those repairs had
+       changed. Why their routed wires read so high there is not traced; the
+       final trace and sign-off ``routing`` pass on the result.
    * - routing and antennas
      - ``check_antennas`` found 2 nets after routing, repaired with 3
        diodes, then 0; the router left 0 markers
