@@ -252,4 +252,4 @@ Single stages rerun with the new scripts from the clean rebuild's inputs gave
 databases identical to the clean rebuild's: the tree stage, the touch-up, the
 trim, the trim's second pass and the skew stage. The ECO stage was not rerun
 alone. The release run's databases, built with these scripts from an empty
-build folder, equal the clean rebuild's from synthesis through the ECO stage.
+build folder, equal the clean rebuild's from synthesis through the skew stage.

@@ -107,10 +107,11 @@ scripts in `flow/` ([status](doc/status.rst)). Single stages rerun with these
 scripts gave databases identical to the clean rebuild's.
 
 The release run has started from a clean checkout of `f829a21` with an empty
-build folder. Its stage databases from synthesis through the ECO stage equal
-the checksums of the clean rebuild. The antenna stage took its electrical
-repair and its second diode after the run had started (`bf0b0db`), so the run
-takes those commits in before it reaches that stage, and its record
+build folder, and it has built every stage up to the skew stage. Each of
+those stage databases equals the clean rebuild's checksum, so the layout up
+to the new stage is unchanged. The antenna stage took its electrical repair
+and its second diode after the run had started (`bf0b0db`), so the run takes
+those commits in before it builds that stage, and its record
 (`runs/release_1_1.rst`) will say which stages ran at which commit. Until then
 the figures are those of the clean rebuild at `de19322`
 ([clean rebuild](runs/clean_rebuild.rst)), whose `make signoff` printed:
