@@ -70,13 +70,13 @@ that figure.
      - Simulated power
      - Worst static drop
    * - slot-end peak (both lanes on 16QAM, both ports busy)
-     - 102.0 mW
+     - 102.1 mW
      - 0.49% on VSS, 0.45% on VDD
    * - memory BIST (March C- on all twelve macros)
      - 112.2 mW
      - 0.54% on VSS, 0.45% on VDD
 
-These figures are from the sign-off of the release run's layout, at the
+These figures are from the sign-off of the release 1.1 layout, at the
 typical corner, with all six VDD and six VSS pads feeding the grid over
 their TopMetal2 straps. The analysis is static with ideal supplies at the
 pads and leaves the pads' own current out.
@@ -226,16 +226,15 @@ The receiver must also expect these behaviours of the detector:
 Open items
 ----------
 
-These items are open in the sign-off of release 1.0, or in the project's own
-checks of the current layout, the skew-stage run of ``1e22316``
-(``signoff/pending``).
+These items are open in release 1.1, in its sign-off or in the project's own
+checks (``signoff/pending``), with release 1.0 beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.0 (sign-off)
-     - Current layout (sign-off at ``1e22316``)
+     - Release 1.1
    * - setup at the slow corner
      - misses by 0.020 ns on two endpoints (bank 1's collar write register in
        func, lane 0's FIR in mbist), so 115.2 MHz is not assured at 1.08 V
@@ -243,7 +242,8 @@ checks of the current layout, the skew-stage run of ``1e22316``
        and 0.94 ns of slack
      - met, +0.013 ns in func and mbist (lane 0's phase loop), with one
        leaf of lane 0's FIR clocked 0.029 ns later by name; typical and fast
-       as before
+       as before. The margin is thin against the specified 0.26 ns setup
+       uncertainty and 5% OCV
    * - slew, capacitance and fanout
      - 19 core pins over their slew limit at slow: one internal net at
        2.93 ns against 2.51 ns, ``A_BIST_EN`` of banks 8 and 9 at 1.25 ns
@@ -254,16 +254,17 @@ checks of the current layout, the skew-stage run of ``1e22316``
    * - core register skew after routing
      - 0.700 ns at slow against the specification's 0.40 ns; it is within
        the setup figures above, which are computed with the routed clock
-     - 0.711 ns at slow; within the setup figures above in the same way
+     - 0.700 ns at slow (3.855 to 4.555 ns); within the setup figures above
+       in the same way
    * - DRC extra rules
      - not run on the release GDS
-     - not run
+     - not run on the release GDS
    * - antenna ratio with no credit for a driver joined only on a higher
        metal (a stricter reading of the kit's antenna deck; sign-off
        ``antenna`` passes)
      - not run
-     - 4 gates over the ratio of 200: 210.0, 214.0 and 233.5 inside the
-       SRAMs of banks 3 and 4, 200.4 on a standard cell beside bank 4
+     - 0 gates over the ratio of 200. 311 SRAM inputs have their diode
+       joined above Metal2, at ratios of 61.3 or less
 
 Hand-off views
 --------------

@@ -1,10 +1,11 @@
 Status
 ======
 
-The current layout of Lipari-DEMOD is the one that ``make signoff`` rebuilt
-from a clean checkout at ``de19322`` (``runs/clean_rebuild.rst``), with the
-flow inputs of the skew-stage run of ``1e22316``. The sign-off command passes
-it, and the project's own routed skew target is missed.
+The current layout of Lipari-DEMOD is release 1.1, which ``make signoff``
+rebuilt from a clean checkout (``runs/release_1_1.rst``): the clean
+rebuild's layout of ``de19322`` (``runs/clean_rebuild.rst``) with the antenna
+stage after the skew stage. The sign-off command passes it, and the
+project's own routed skew target is missed.
 
 Closed
 ------
@@ -32,9 +33,11 @@ These parts of the project are complete:
 * the hand-off views with the scan chain description and a manifest
 * the scan shift simulation of the final netlist with the chain description
 * the congestion map and the layout render
-* release 1.0 with its sign-off (``runs/release_1_0.rst``), and ``make
+* release 1.0 with its sign-off (``runs/release_1_0.rst``), ``make
   signoff`` from a clean checkout with SIGNOFF PASS
-  (``runs/clean_rebuild.rst``)
+  (``runs/clean_rebuild.rst``), and release 1.1 (``runs/release_1_1.rst``)
+* the antenna stage and the strict antenna reading: 0 markers on the
+  release 1.1 GDS (``runs/antenna_stage.rst``)
 
 Open items
 ----------
@@ -47,8 +50,8 @@ Routed core register skew
 
 The specification (Clock trees) limits the core register skew at slow to
 0.40 ns. The tree stage reads 0.329 ns with placement estimates, but after
-routing the core registers spread over 0.711 ns at slow (3.856 to 4.567 ns in
-the clean rebuild). ``make clock-tree-report-routed`` fails on this figure,
+routing the core registers spread over 0.700 ns at slow (3.855 to 4.555 ns in
+release 1.1, 0.711 ns in the clean rebuild before the antenna stage). ``make clock-tree-report-routed`` fails on this figure,
 and the item stays in ``signoff/pending`` with its best figure and its cause.
 Setup and hold are computed with the routed clock and pass at every corner,
 so the skew costs no timing that sign-off sees.
@@ -98,40 +101,25 @@ gated-branch level. Two approaches remain: a tree whose clusters take the
 macro rows as boundaries, or a balance loop with routing and extraction
 inside it.
 
-Strict antenna reading
-~~~~~~~~~~~~~~~~~~~~~~
+Antenna protection above Metal2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's antenna deck gives credit for a driver that only a higher metal
-joins to the gate. Without that credit, a reading of the GDS of the
-skew-stage run of ``1e22316`` (the current layout) finds 4 gates over the
-ratio of 200 (``runs/strict_antenna.rst``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Cumulative ratio
-   * - inside bank 3's SRAM, at a data input (``A_DIN[24]``)
-     - 210.0
-   * - inside bank 4's SRAM, in the address stage
-     - 214.0 and 233.5
-   * - a standard cell beside bank 4
-     - 200.4
-
-The sign-off ``antenna`` check, the kit's deck and the router's check pass
-these gates. Their diodes and drivers join them only through short hops on
-Metal4, above the Metal3 that collects the area. The antenna stage
-(``flow/antenna.tcl``, ``runs/antenna_stage.rst``) moves each such SRAM input
-net's diodes into the rows under the pins and gives each standard-cell gate
-traced near the ratio a diode under its wire. On a trial from the current
-layout's skew-stage database, the reading of the resulting GDS finds 0
-markers. The item stays open until the release run's GDS has been read.
+The strict antenna reading (``make strict-antenna``, the kit's deck without
+credit for diffusion that only a higher metal joins) found 4 gates over the
+ratio of 200 on the clean rebuild's GDS (``runs/strict_antenna.rst``), and
+finds 0 markers on the release 1.1 GDS after the antenna stage
+(``runs/antenna_stage.rst``, ``runs/release_1_1.rst``). The stage's first
+rule, that every SRAM input has its diode or driver joined at Metal2, is not
+met for 311 of the 3,152 SRAM inputs (joined at Metal3 for 260, Metal4 for
+46, Metal5 for 5). They trace at 61.3 or less against 200. Their diodes stack
+in rows further from dense pins or sit a site aside, and the router joined
+them higher.
 
 Setup margin
 ~~~~~~~~~~~~
 
-The worst setup at slow is +0.013 ns, on lane 0's phase loop, in the clean
-rebuild at ``de19322`` as at ``1e22316``. The margin
+The worst setup at slow is +0.013 ns, on lane 0's phase loop, in release
+1.1 as in the clean rebuild at ``de19322``. The margin
 above the specified 0.26 ns setup uncertainty and 5% OCV is thin.
 
 Signal layers

@@ -99,9 +99,9 @@ analysis. At the pins they assume:
      - valid 20 ns after the edge, held until the next rising edge
      - ``core_clk`` rising
 
-In the sign-off of the release run's layout, setup and hold are met in shift
-and capture at every corner: setup +1.930 ns at slow, hold +0.046 ns in
-shift and +0.010 ns in capture at fast, at least. A test then runs as
+In the sign-off of release 1.1, setup and hold are met in shift and capture
+at every corner: setup +2.136 ns at slow, hold +0.051 ns in shift and
++0.047 ns in capture at fast, at least. A test then runs as
 follows:
 
 #. Load the first pattern. With ``sample_valid`` high, give as many
@@ -169,7 +169,7 @@ Chains
 All flip-flops of the core and sample domains are mux-D scan flip-flops
 (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2``) on 16 chains. The chains are
 stitched after placement, in placement order, and differ in length by one cell
-at most. In release 1.0 (layout of commit ``81c30e3``) they hold 633 or 634
+at most. In release 1.1, as in release 1.0, they hold 633 or 634
 flip-flops each (chain table below).
 
 Within a chain the flip-flops of one domain come together, so a chain passes
@@ -178,7 +178,7 @@ is placed at that crossing. Its gate is the clock of the launching flip-flop,
 and it is transparent while that clock is low, so the first flip-flop of the
 other domain receives the bit half a cycle after launch and skew of up to half
 a cycle between the trees cannot cause a hold failure. The latch is not a
-shift stage and does not count in the chain length. In release 1.0
+shift stage and does not count in the chain length. In both releases
 the only lockup latch is ``scan_lockup_13_0``, between the 517 core-domain
 flip-flops of chain 13 and its 117 sample-domain flip-flops, ahead of
 position 517.

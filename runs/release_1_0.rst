@@ -239,7 +239,8 @@ Own scripts of the run
   (core registers 0.329 ns at slow). On the routed database the core
   registers spread by 0.700 ns (below).
 * ``make congestion-map``: ``runs/lipari_congestion.png`` is the global
-  route map of this run; ``make layout-render``: ``runs/lipari_layout.png``.
+  route map of this run; ``make layout-render`` drew this layout into
+  ``runs/lipari_layout.png``, which now holds the picture of a later layout.
 
 Left open
 ---------

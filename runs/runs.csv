@@ -34,3 +34,4 @@ clock_layers_trial,detailed route with clock nets on Metal4 and Metal5 (trial),,
 clock_bound_trial,detailed route with a 250 um bound on the clock tree's net length (trial),,,2508.48 x 2109.24,5.291,,,-2.764,-2.764,-14.403,,0 (router),clock_net_bound.rst
 clean_rebuild_2,make signoff from a clean checkout (de19322; SIGNOFF PASS),81836,1386929,2508.48 x 2109.24,5.291,57.60,,+0.013,+0.013,0.000,+0.032,0,clean_rebuild.rst
 antenna_trial_4,antenna stage on the clean rebuild's skew-stage database (bf0b0db; sign-off layout and timing checks),82585,1392283,2508.48 x 2109.24,5.291,57.70,,+0.013,+0.013,0.000,+0.047,0 (router),antenna_stage.rst
+release_1_1,make signoff from a clean checkout (f829a21 through the skew stage and 10f5770 from the antenna stage; release 1.1),82585,1392283,2508.48 x 2109.24,5.291,57.70,,+0.013,+0.013,0.000,+0.047,0,release_1_1.rst

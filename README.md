@@ -10,9 +10,8 @@ IEEE 1149.1 TAP.
 
 ![Current layout](runs/lipari_layout.png)
 
-The picture is the GDS of the current layout with seal ring and fill, drawn by
-`make layout-render` (`scripts/layout_render.py`) in the skew-stage run of
-`1e22316`. The clean rebuild draws the same file.
+The picture is the GDS of release 1.1 with seal ring and fill, drawn by
+`make layout-render` (`scripts/layout_render.py`) in the release run.
 
 The specification (`doc/plan.rst`), interface, integration notes, test
 description, design review and status are in `doc/`, and the run table, run
@@ -20,25 +19,25 @@ records and layout pictures in `runs/`.
 
 ## Targets and results
 
-The figures are from the clean rebuild at `de19322`
-([record](runs/clean_rebuild.rst)) and equal those of the skew-stage run at
-`1e22316` ([record](runs/post_route_trim.rst)). The sign-off `record` check
-found them within 2% of release 1.0's figures in `runs/signoff.csv`.
+The figures are from the release 1.1 run ([record](runs/release_1_1.rst)):
+`make signoff` from a clean checkout, its stages through the skew stage at
+`f829a21` and the antenna stage, GDS and batch at `10f5770` (equal stage
+keys). `runs/signoff.csv` holds its sign-off figures.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
 | Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | met, +0.013 ns in func and mbist (lane 0's phase loop), with one leaf of lane 0's FIR clocked 0.029 ns later by name ([post-route stages](runs/post_route_history.rst)). Typical +0.720 ns, fast +0.936 ns | sign-off `slack` |
-| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.032 ns at least (fast) | sign-off `slack` |
-| Scan shift and capture at 25 MHz | met | setup +2.140 ns at slow. Hold at fast +0.046 ns (shift) and +0.032 ns (capture) | sign-off `slack` |
+| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.047 ns at least (fast) | sign-off `slack` |
+| Scan shift and capture at 25 MHz | met | setup +2.136 ns at slow. Hold at fast +0.051 ns (shift) and +0.047 ns (capture) | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
 | March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
-| Cells | about 53,000 logic cells, sign-off ceiling 64,000 | 54,488 logic cells (113,412 with synthesis buffers), 81,836 standard cells placed and routed | sign-off `size`, `placement` |
-| Utilization at global placement, before the clock tree | 53% +-1 | 53.82%. Routed 57.60% with the tree, repair and hold buffers (reported, not judged) | `make check-layout`, sign-off `placement` |
-| Core register skew at slow (specification, Clock trees) | 0.40 ns | **missed**, 0.711 ns routed and extracted, after five attempts (Status, below). 0.329 ns at the tree stage with placement estimates | `make clock-tree-report-routed`, `make clock-tree-report` |
+| Cells | about 53,000 logic cells, sign-off ceiling 64,000 | 54,488 logic cells (113,412 with synthesis buffers), 82,585 standard cells placed and routed | sign-off `size`, `placement` |
+| Utilization at global placement, before the clock tree | 53% +-1 | 53.82%. Routed 57.70% with the tree, repair, hold buffers and diodes (reported, not judged) | `make check-layout`, sign-off `placement` |
+| Core register skew at slow (specification, Clock trees) | 0.40 ns | **missed**, 0.700 ns routed and extracted, after five attempts (Status, below). 0.329 ns at the tree stage with placement estimates | `make clock-tree-report-routed`, `make clock-tree-report` |
 | Core aspect ratio, die | at most 1.2, die at most 10,145,254 um2 | 1.19. Core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
 | Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside. Fill bands on Activ, poly and Metal2 along its west and south sides | `make check-layout`, `make gds` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
-| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.944 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
+| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.914 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
 | Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run | sign-off `bench` |
 | Bench runs on the synthesized and the final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Final netlist against the synthesized one, and against the RTL | equal | pass, 6 of 6 and 7 of 7 items | sign-off `equiv`, `rtl` |
@@ -47,21 +46,22 @@ found them within 2% of release 1.0's figures in `runs/signoff.csv`.
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 (one equivalent) and 18 of 20 | sign-off `mutants` |
 | Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | 0.49% at 102.1 mW (slot-end peak), 0.54% at 112.2 mW (memory BIST, the heavier case) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
 | Scan chains | 16 within 2% | 16 chains of 633 to 634 flops (0.16%), one lockup latch, all flushed on the final netlist with the hand-off chain description | `make scan-shift`, `make check-layout` |
-| Scan wire share | under 5% | 4.17% (206,165 of 4,944,002 um) | `make check-layout` |
-| Hold buffers | under 8% of cell area | 1,231 buffers, 1.47% | `make check-layout` |
-| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner. Spread within a port at slow 0.008 ns (sample), 0.009 ns (soft-bit), 0.931 ns (JTAG) | sign-off `clocks`, `make check-layout` |
+| Scan wire share | under 5% | 4.12% (202,600 of 4,913,912 um) | `make check-layout` |
+| Hold buffers | under 8% of cell area | 1,295 buffers, 1.54% | `make check-layout` |
+| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner. Spread within a port at slow 0.009 ns (sample), 0.009 ns (soft-bit), 0.932 ns (JTAG) | sign-off `clocks`, `make check-layout` |
 | Clock pin slew | 150 ps at typical | 67 ps at most | sign-off `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, 37 of 37 items | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass, with no short, open or router marker | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 4 gates on the current layout (200.4 to 233.5). 0 markers on the antenna stage's trial at `bf0b0db` from its skew-stage database, with sign-off's layout and timing checks passing there (setup +0.013 ns, hold +0.047 ns) ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
+| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)). 4 gates (200.4 to 233.5) on the clean rebuild's GDS before that stage ([strict antenna](runs/strict_antenna.rst)) | `make strict-antenna` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (extra rules not run). LVS 25 of 25 items | sign-off `drc`, `lvs` |
 
 ## Status
 
 Closed: the specification, interface, bit-exact reference model, full RTL at
 `LANES` = 2 (frozen at `44f9bb8`) and bench, the physical flow to the GDS with
-seal ring and fill, the hand-off views, the scan shift simulation of the final
-netlist, release 1.0 with its sign-off, and a clean rebuild with SIGNOFF PASS.
+seal ring and fill, the antenna stage and the strict antenna reading, the
+hand-off views, the scan shift simulation of the final netlist, release 1.0
+with its sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
 
 Open, with details in [status](doc/status.rst):
 
@@ -71,14 +71,9 @@ Open, with details in [status](doc/status.rst):
   master swaps on the extraction ([swaps](runs/routed_clock_balance.rst)),
   clock nets on Metal4 and Metal5 ([layers](runs/clock_route_layers.rst)) and
   a bound on the tree's net length ([bound](runs/clock_net_bound.rst)).
-- A strict antenna reading of the current GDS (`make strict-antenna`), with
-  no credit for diffusion joined above the layer judged, finds 4 gates over
-  the ratio of 200 (210.0, 214.0 and 233.5 inside the SRAMs of banks 3 and 4,
-  200.4 beside bank 4) that sign-off `antenna` passes
-  ([strict antenna](runs/strict_antenna.rst)). The antenna stage fixes them:
-  on a trial from the current layout's skew-stage database the reading finds
-  0 markers ([antenna stage](runs/antenna_stage.rst)). It stays open until
-  the release 1.1 run has read its own GDS.
+- 311 SRAM inputs still have their diode or driver joined above Metal2
+  (traced at 61.3 or less against 200), so the antenna stage's first rule is
+  not met for them ([antenna stage](runs/antenna_stage.rst)).
 - The setup margin at slow is thin against the specified 0.26 ns setup
   uncertainty and 5% OCV.
 - Signals use Metal2 to Metal5 only ([first route](runs/route_first.rst)),
@@ -92,37 +87,40 @@ Open, with details in [status](doc/status.rst):
   bursts, scan shift is simulated without delays, and a redundant soft-bit
   gate is left in the RTL.
 
-## Release 1.1 (in preparation)
+## Release 1.1
 
-Release 1.1 adds the antenna stage after the skew stage (`make antenna`,
-[record](runs/antenna_stage.rst)). It traces each routed net as the metals
-are etched, moves the diodes of every SRAM input net whose diode or driver
-joins above Metal2 into the rows under the pins, gives each standard-cell gate
-traced near the ratio a diode under its wire, and then repairs the slew,
-capacitance and hold that the diodes change. The strict antenna reading
-(`make strict-antenna`) joins the sign-off batch. The release also has the
-post-route procedures in one script (`flow/post_route.tcl`), a tree stage
-that defines its procedures before it uses them, and only the flow's own
-scripts in `flow/` ([status](doc/status.rst)). Single stages rerun with these
-scripts gave databases identical to the clean rebuild's.
+Release 1.1 (tag `v1.1`) is the clean rebuild's layout with the antenna
+stage after the skew stage (`make antenna`, [record](runs/antenna_stage.rst)).
+The stage traces each routed net as the metals are etched, moves the diodes
+of every SRAM input net whose diode or driver joins above Metal2 into the
+rows under the pins, gives each standard-cell gate traced near the ratio a
+diode under its wire, and then repairs the slew, capacitance and hold that
+the diodes change. The strict antenna reading (`make strict-antenna`) is in
+the sign-off batch. The post-route procedures are in one script
+(`flow/post_route.tcl`), the tree stage defines its procedures before it uses
+them, and `flow/` holds only the flow's own scripts.
 
-The release run has started from a clean checkout of `f829a21` with an empty
-build folder, and it has built every stage up to the skew stage. Each of
-those stage databases equals the clean rebuild's checksum, so the layout up
-to the new stage is unchanged. The antenna stage took its electrical repair
-and its second diode after the run had started (`bf0b0db`), so the run takes
-those commits in before it builds that stage, and its record
-(`runs/release_1_1.rst`) will say which stages ran at which commit. Until then
-the figures are those of the clean rebuild at `de19322`
-([clean rebuild](runs/clean_rebuild.rst)), whose `make signoff` printed:
+The release run ([record](runs/release_1_1.rst)) rebuilt the chip from an
+empty build folder. Every stage database through the skew stage equals the
+clean rebuild's checksum, so the script changes leave the layout unchanged.
+Its strict antenna reading finds 0 markers, against 4 gates before the
+antenna stage. The sign-off command with the locked limits recorded that
+layout's figures into `runs/signoff.csv` (`--record`) and printed:
 
-    SIGNOFF PASS lipari_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lipari_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The `record` check, not applicable there, compares later runs with those
+figures. `make signoff` at the release commit reruns the batch on the same
+stage databases ([record](runs/release_1_1.rst)).
 
 The project's own target for the routed core register skew is missed,
-0.711 ns at slow against the specification's 0.40 ns after five attempts, and
+0.700 ns at slow against the specification's 0.40 ns after five attempts, and
 is kept in `signoff/pending`. The sign-off command passes, but the chip does
 not meet every target of its specification. Setup and hold, timed with the
 routed clocks at every corner, pass.
+
+The clean rebuild of release 1.1's predecessor layout, at `de19322`, is
+recorded in [clean rebuild](runs/clean_rebuild.rst).
 
 ## Release 1.0
 
