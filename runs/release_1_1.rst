@@ -183,11 +183,31 @@ the batch had run gave the same result.
 Sign-off at the release commit
 ------------------------------
 
-``make signoff`` at the release commit runs in a fresh clone where the
-sign-off command compares the locked limits, with the release run's build
-folder. Every stage key equals
-the release run's, so it rebuilds no stage and reruns the batch on the same
-databases. Its summary lines are added to this record once it has run.
+The release commit is ``08764af`` (tag ``v1.1``): the figures above, the
+recorded ``runs/signoff.csv`` and these documents, with the flow, RTL,
+constraints and sign-off configuration of ``10f5770``. ``make signoff`` ran
+there in a fresh clone where the sign-off command compares the locked
+limits, with the release run's build folder and the environment emptied,
+from 22:40 to 23:19 with the machine to itself. Every stage key equals the
+release run's, so it rebuilt no stage (``make gds``: nothing to be done) and
+ran the batch again on the same databases. The build folder was therefore not
+empty for this run; the databases it judged are those of the release run
+above, whose GDS has the same checksum. It printed:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lipari_demod: 30 passed; not applicable: frozen, rebuilt,
+   levels, faults
+   figures: ... setup_slack_ns=0.012981 hold_slack_ns=0.047077 power_mw=102.07
+   wire_length_um=4.9139e+06 cell_area_um2=1.3923e+06 ...
+
+The own scripts gave the same results as in the batch below:
+``STRICT_ANTENNA PASS: 0 markers`` (39.4 min at 8 threads), ``HANDOFF
+PASS``, ``SCAN_SHIFT PASS`` (112 s), ``xcheck`` 4 of 4, ``check-layout`` all
+passed, the memory BIST IR case 0.54% at 112.2 mW, and
+``clock-tree-report-routed`` failing at 0.700 ns, so ``make signoff`` exited
+with status 2. The layout picture it drew is the same file, byte for byte.
 
 Own scripts
 -----------
@@ -246,7 +266,7 @@ Sign-off figures of the three layouts, the slow corner in func unless stated:
    * - verdict
      - SIGNOFF OPEN, 27 passed (setup, electrical)
      - SIGNOFF PASS, 30 passed
-     - see Sign-off
+     - SIGNOFF PASS, 30 passed
    * - setup at slow
      - -0.020 ns
      - +0.012888 ns

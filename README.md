@@ -22,7 +22,8 @@ records and layout pictures in `runs/`.
 The figures are from the release 1.1 run ([record](runs/release_1_1.rst)):
 `make signoff` from a clean checkout, its stages through the skew stage at
 `f829a21` and the antenna stage, GDS and batch at `10f5770` (equal stage
-keys). `runs/signoff.csv` holds its sign-off figures.
+keys), judged again by `make signoff` at the release commit `08764af`.
+`runs/signoff.csv` holds its sign-off figures.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
@@ -101,17 +102,16 @@ the sign-off batch. The post-route procedures are in one script
 them, and `flow/` holds only the flow's own scripts.
 
 The release run ([record](runs/release_1_1.rst)) rebuilt the chip from an
-empty build folder. Every stage database through the skew stage equals the
+empty build folder (the stages through the skew stage at `f829a21`, on a
+loaded machine, and the rest at `10f5770`). Every stage database through the skew stage equals the
 clean rebuild's checksum, so the script changes leave the layout unchanged.
 Its strict antenna reading finds 0 markers, against 4 gates before the
-antenna stage. The sign-off command with the locked limits recorded that
-layout's figures into `runs/signoff.csv` (`--record`) and printed:
+antenna stage. The release commit is `08764af` (tag `v1.1`), which holds
+these figures and the sign-off figures recorded from that layout in
+`runs/signoff.csv`. `make signoff` at the release commit, with the release
+run's stage databases (equal stage keys, so no stage was rebuilt), printed:
 
-    SIGNOFF PASS lipari_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-The `record` check, not applicable there, compares later runs with those
-figures. `make signoff` at the release commit reruns the batch on the same
-stage databases ([record](runs/release_1_1.rst)).
+    SIGNOFF PASS lipari_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's own target for the routed core register skew is missed,
 0.700 ns at slow against the specification's 0.40 ns after five attempts, and
