@@ -260,8 +260,9 @@ Slots and strobes
 A slot strobe ends the current slot and starts the next one. The first strobe
 after reset starts slot 0 and is always taken. Any later strobe is taken only
 if at least ``MIN_SLOT`` sample words (dropped ones included) have arrived
-since the last strobe that was taken. A strobe that comes earlier is ignored
-and counted, and the slot goes on as if it had not come.
+since the last strobe that was taken, and fewer than four ended slots wait to
+leave the chip. A strobe that comes earlier, or while four ended slots wait, is
+ignored and counted, and the slot goes on as if it had not come.
 
 A taken strobe promotes the pending configuration (below) to the active set of
 the slot that it starts. Samples after the 1,024th of a tag in one slot are
@@ -269,11 +270,11 @@ dropped and counted. ``MIN_SLOT`` counts from the value in force when the slot
 started, so a write to it applies from the next slot on.
 
 The chip keeps the settings of two slots waiting for the front end and one
-more in a holding stage. A strobe that meets ``MIN_SLOT`` is always taken, but
-when all three places are full its slot reuses the settings of the slot in the
-holding stage. Status records are kept for four ended slots that have not left
-the chip. Neither limit can be reached with ``MIN_SLOT`` at or above a quarter
-of a slot (4,096 words), because a slot drains in under 23,040 core cycles.
+more in a holding stage. When all three places are full, a taken strobe's slot
+reuses the settings of the slot in the holding stage. Status records are kept
+for four ended slots that have not left the chip, which is why a fifth strobe
+is ignored. Neither limit is reached with ``MIN_SLOT`` at or above a quarter of
+a slot (4,096 words), because a slot drains in under 23,040 core cycles.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,7 +428,8 @@ After the last soft-bit word of a slot, four status words leave in order:
    * - 1
      - sample words dropped while this slot was being written (saturates)
    * - 2
-     - strobes ignored while this slot was being written (saturates)
+     - strobes ignored while this slot was being written, early ones and those
+       that came while four ended slots waited (saturates)
    * - 3
      - bit u set where unit u was active and its burst was not found
 

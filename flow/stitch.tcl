@@ -349,7 +349,7 @@ if {$longest - $shortest > 0.02 * $longest} {
 }
 
 # Buffer the long scan nets and the scan enable
-# Every mode holds test_mode or the scan enable constant, and the resizer leaves a constant net alone, so the enable's 9,856 loads would stay on one inverter. The same holds for the BIST mode register, which drives every macro's A_BIST_EN. Both cases are lifted for this repair.
+# The functional and BIST modes hold test_mode constant, and the resizer leaves a constant net alone, so the enable's 9,856 loads would stay on one inverter. The same holds for the BIST mode register, which drives every macro's A_BIST_EN. Both cases are lifted for this repair.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins -hierarchical {*u_mbist_sequencer.bist_mode*/Q}]
 estimate_parasitics -placement

@@ -35,7 +35,12 @@ module output_unit #(
     endfunction
 
     localparam int LANE_BITS = index_bits(LANES);
-    localparam int DEPTH = 4;
+
+    // Word queue depth. Each data symbol holds one entry while it passes the two-stage
+    // demapper, so a third lane, offered the port every third cycle, needs the deeper queue
+    // to keep its turns at one symbol every four cycles.
+    localparam int DEPTH = (LANES > 2) ? 8 : 4;
+    localparam int POINTER_BITS = index_bits(DEPTH);
 
     logic [LANE_BITS-1:0] turn;
     logic [LANES-1:0] done;
@@ -56,11 +61,11 @@ module output_unit #(
     logic [20:0] second_word;
 
     logic [20:0] queue [DEPTH];
-    logic [1:0] write_pointer;
-    logic [1:0] read_pointer;
-    logic [2:0] filled;
-    logic [2:0] reserved;
-    logic [2:0] reserved_next;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS:0] filled;
+    logic [POINTER_BITS:0] reserved;
+    logic [POINTER_BITS:0] reserved_next;
     logic [1:0] item_reserve;
     logic pop;
 
@@ -141,9 +146,9 @@ module output_unit #(
             read_pointer <= '0;
             filled <= '0;
         end else begin
-            write_pointer <= write_pointer + push_count;
-            read_pointer <= read_pointer + 2'(pop);
-            filled <= filled + 3'(push_count) - 3'(pop);
+            write_pointer <= write_pointer + POINTER_BITS'(push_count);
+            read_pointer <= read_pointer + POINTER_BITS'(pop);
+            filled <= filled + (POINTER_BITS+1)'(push_count) - (POINTER_BITS+1)'(pop);
         end
     end
 
@@ -151,9 +156,9 @@ module output_unit #(
     // queue cannot overflow whatever is still in the demapper.
     assign item_reserve = llr_valid ? {llr_last, ~llr_last} : 2'd0;
     assign reserved_next = reserved
-        + (taken_data ? {1'b0, offered.last, ~offered.last} : 3'd0)
-        - 3'(item_reserve - push_count)
-        - 3'(pop);
+        + (taken_data ? (POINTER_BITS+1)'({offered.last, ~offered.last}) : '0)
+        - (POINTER_BITS+1)'(item_reserve - push_count)
+        - (POINTER_BITS+1)'(pop);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -161,7 +166,7 @@ module output_unit #(
             open <= 1'b0;
         end else begin
             reserved <= reserved_next;
-            open <= (reserved_next <= 3'(DEPTH - 2));
+            open <= (reserved_next <= (POINTER_BITS+1)'(DEPTH - 2));
         end
     end
 

@@ -45,8 +45,11 @@ module slot_control
     logic [15:0] older;
     logic [15:0] slot_min;
 
-    // Take the first strobe, and later ones after the slot's own MIN_SLOT sample words
-    assign slot_start = strobe & (~active | (sample_count >= slot_min));
+    // Take the first strobe, and later ones after the slot's own MIN_SLOT sample words while
+    // the status queue has room for the record of the slot that the strobe ends
+    logic status_full;
+
+    assign slot_start = strobe & (~active | ((sample_count >= slot_min) & ~status_full));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -170,7 +173,8 @@ module slot_control
         .data        (slot_config)
     );
 
-    // Push the status of the slot that a taken strobe ends. Four entries hold every ended slot that waits for release, unless MIN_SLOT is set far below a slot.
+    // Push the status of the slot that a taken strobe ends. A strobe is taken only while
+    // one of the four entries is free, so every ended slot keeps its record.
     slot_status_t ended;
 
     assign ended.number = number;
@@ -189,7 +193,7 @@ module slot_control
         .push_data   (ended),
         .pop         (status_ready),
         .valid       (status_valid),
-        .full        (),
+        .full        (status_full),
         .data        (status)
     );
 

@@ -2,6 +2,5 @@
 
 source flow/sdc/scan.sdc
 
-# Hold scan enable low
-# sample_valid is the scan enable pad, and it stays low for the capture cycles.
-set_case_analysis 0 [get_ports sample_valid]
+# Scan enable
+# sample_valid is the scan enable pad. It is left free here, so that its change between the last shift and the capture cycle, within the scan input budget of scan.sdc, is timed from the pad to every scan flop and clock gate.
