@@ -208,7 +208,9 @@ Soft-bit receiver
 Sort soft-bit words by ``soft_tag``, because the two lanes' bursts interleave.
 A burst ends with ``soft_last``. The four status words of a slot follow its
 last soft-bit word. Every burst of a slot has left within 200 us of the strobe
-that ends the slot.
+that ends the slot. This holds for a slot of at least 4,096 sample words that
+ends after every earlier slot has left the chip, as every slot does at the air
+rate.
 
 The receiver must also expect these behaviours of the detector:
 

@@ -152,7 +152,7 @@ Clocks and timing at the pins
      - valid 23 ns after the edge, held 0 ns
      - ``sample_clk`` rising
    * - soft-bit port outputs
-     - valid 7.0 ns after the edge, held 0 ns
+     - valid at least 7.0 ns before the edge, held 0 ns after it
      - ``soft_clk`` rising
    * - ``jtag_tms``, ``jtag_tdi``
      - valid 20 ns after the edge, held 0 ns
@@ -237,7 +237,9 @@ Each rising edge of ``sample_clk`` carries one word. ``sample_slot`` and
      - configuration word: register ``sample_tag`` gets ``{sample_i, sample_q}``
 
 A configuration packet is exactly one word long. The port accepts one word per
-``sample_clk`` cycle with no stall, and has no flow control.
+``sample_clk`` cycle with no stall, and has no flow control. A captured word
+moves into the chip only at the next rising edge, so ``sample_clk`` may stop
+only after at least one rising edge has followed the last word.
 
 Samples and tags
 ~~~~~~~~~~~~~~~~
@@ -250,7 +252,7 @@ tags of the units that it replaces, and sample k of its stream carries tag
 sends s0 on tag 4, s1 on tag 5, s2 on tag 6, s3 on tag 7 and s4 on tag 4 again.
 Every tag therefore carries 1,024 samples a slot, whatever the channel plan.
 
-No unit may run more than 128 samples ahead of another. A source that sends
+No tag may run more than 128 of its samples ahead of another tag. A source that sends
 units one after another breaks this rule, and its samples are dropped (see
 Bank ownership below).
 
@@ -374,7 +376,7 @@ A word leaves on every rising edge of ``soft_clk`` at most. ``soft_valid`` and
      - idle
    * - 1
      - 0
-     - soft bits of the burst of unit ``soft_tag``
+     - soft bits of the burst of the unit whose first tag is ``soft_tag``
    * - 1
      - 1
      - last soft-bit word of that burst
@@ -426,12 +428,14 @@ After the last soft-bit word of a slot, four status words leave in order:
    * - 0
      - slot number, counting taken strobes from 0, modulo 65,536
    * - 1
-     - sample words dropped while this slot was being written (saturates)
+     - sample words dropped while this slot was being written (saturates at
+       65,535)
    * - 2
      - strobes ignored while this slot was being written, early ones and those
-       that came while four ended slots waited (saturates)
+       that came while four ended slots waited (saturates at 65,535)
    * - 3
-     - bit u set where unit u was active and its burst was not found
+     - bit f set where the unit with first tag f was active and its burst
+       was not found
 
 The counts of a slot are those of the time from the strobe that started it to
 the strobe that ended it.
@@ -450,7 +454,8 @@ completely. The two pilot macros alternate between slots in the same way.
    * - When these meet
      - The outcome
    * - a sample for a bank that is not yet free
-     - the sample is dropped and counted in the slot's status word 1
+     - the sample is dropped and counted in the slot's status word 1, and it
+       keeps its place in the tag's stream
    * - a sample beyond the 1,024th of its tag in a slot
      - dropped and counted in status word 1
    * - a strobe before ``MIN_SLOT`` samples
@@ -458,6 +463,8 @@ completely. The two pilot macros alternate between slots in the same way.
    * - a strobe while the previous slot is still draining
      - taken; the draining slot keeps its own settings to the end, because
        every burst and the estimator carry the settings of their slot
+   * - a strobe while four ended slots wait to leave the chip
+     - ignored and counted in status word 2; the slot and its settings go on
    * - a configuration word during a slot
      - written to the pending set; the slot being written and the slots being
        drained are not affected
@@ -508,7 +515,8 @@ start request during a run is ignored.
 A run writes and reads every word of all twelve macros with March C- through
 their BIST ports, all at once. It takes under 5,200 ``core_clk`` cycles (``FIGURE mbist_cycles`` of the bench) from the
 Update-DR that starts it to ``done``. ``done`` and ``fail`` stay until the next
-start, ``jtag_trst_n`` or ``rst_n``. The BIST overwrites the banks, so you must
+start, a TAP reset (``jtag_trst_n``, or Test-Logic-Reset reached with TMS) or
+``rst_n``. The BIST overwrites the banks, so you must
 reset the chip with ``rst_n`` before using it again.
 
 Scan test

@@ -187,7 +187,9 @@ Throughput
 ----------
 
 Every burst must leave within 200 us of the strobe that ends its slot, which
-is 23,040 core cycles. The heaviest slot has 16 units on 16QAM: 7,680 symbols
+is 23,040 core cycles. This holds for a slot of at least 4,096 sample words
+that ends after every earlier slot has left the chip, as every slot does at the
+air rate. The heaviest slot has 16 units on 16QAM: 7,680 symbols
 through the lanes and 6,720 words through the port.
 
 .. list-table::

@@ -121,4 +121,4 @@ reason = "IEEE 1149.1 TRST*, asserted asynchronously and released with TMS high,
 # Board load on the pads
 [[timing.macro_pin]]
 name = ["u_pad_soft_*.u_pad/pad", "u_pad_jtag_tdo.u_pad/pad"]
-reason = "the 10 pF board load on the output pads' outside pins is above their Liberty limit (2.1 pF at the slow corner) and inside their delay tables, which reach 30 pF"
+reason = "the 10 pF board load on the output pads' outside pins is inside their delay tables, which reach 15 pF, and 4.8 times their Liberty limit at the slow corner (2.095 pF)"

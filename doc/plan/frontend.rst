@@ -52,13 +52,13 @@ and negation of the parts, so the detector has no multiplier.
    S_b(p) = \sum_{g=0}^{3} j^{-gb} \, C_g(p), \qquad
    M_b(p) = |\mathrm{Re}\, S_b(p)| + |\mathrm{Im}\, S_b(p)|
 
-The metric runs from 0 to 64. A clean preamble gives 64 at any carrier phase,
+The metric is a multiple of 4 from 0 to 64. A clean preamble gives 64 at any carrier phase,
 because each term then lies on one of two neighbouring axes. The search covers
 p = 0 to 63 and all four bins. The best candidate is the one with the highest
 metric. On a tie the lowest p wins, and for equal p the lowest bin. The burst
 is found when the best metric is at least ``SYNC_MIN``, which resets to
 0x0034 (52). With noise alone in the first bank, 1% of units reach 48 and
-0.1% reach 50 or 52, while no burst at 20 dB with a carrier offset of up to 1%
+0.1% reach 52, while no burst at 20 dB with a carrier offset of up to 1%
 of the symbol rate scored below 52 in the self test. So 52 keeps every burst
 of the self test and takes about 0.1% of noise-only units as bursts, against
 1% at 48.

@@ -76,8 +76,9 @@ point for n < 32, the pilot point (+512, +512) for pilot symbols, and the
 nearest point of the burst's constellation otherwise. The slicer uses the
 signs of I and Q for every modulation, and in addition the larger of
 :math:`|y_I|` and :math:`|y_Q|` for 8PSK and the threshold 456 on each axis for
-16QAM. The lane sends :math:`y_n` of data symbols as ``symbol_i`` and
-``symbol_q``.
+16QAM. On a tie the slicer takes a zero part as positive, the outer level at
+:math:`|y| = 456`, and for 8PSK the point nearer the I axis. The lane sends
+:math:`y_n` of data symbols as ``symbol_i`` and ``symbol_q``.
 
 The table gives every word and its arithmetic. ``round(v, s)`` is
 :math:`\lfloor (v + 2^{s-1}) / 2^s \rfloor` (an arithmetic shift with
@@ -209,7 +210,8 @@ with the sign of v. One unit of e is 8 output units. Each tap then steps by
    c_k \leftarrow \mathrm{sat}(c_k + \mathrm{round}(e_n \, x^*[p + 2n - 2 + k], s), 18)
 
 with the step shift s chosen per burst from the octave of the amplitude
-(m, the index of its highest set bit) so that the step scales with
+(m, the index of its highest set bit, and m = 0 for an amplitude of 0) so that
+the step scales with
 :math:`1/a^2`:
 
 .. list-table::
