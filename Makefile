@@ -345,6 +345,7 @@ clock-tree-report-routed: antenna
 
 check-floorplan: stitch
 	FLOORPLAN_ODB=$(FLOW_BUILD)/6_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
+	SCAN_ENABLE_ODB=$(FLOW_BUILD)/6_stitch.odb $(OPENROAD) scripts/check_scan_enable.tcl 2>&1 | tee $(LOGS)/6_check_scan_enable.log
 
 layout-picture: place
 	LAYOUT_ODB=$(FLOW_BUILD)/5_place.odb LAYOUT_PNG=$(FLOW_BUILD)/5_place.png $(OPENROAD) flow/layout_picture.tcl

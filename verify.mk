@@ -53,6 +53,7 @@ scan-shift: handoff
 check-layout: finish
 	LAYOUT_ODB=$(FLOW_BUILD)/final/final.odb PLACED_ODB=$(FLOW_BUILD)/6_stitch.odb LAYOUT_LOGS=$(LOGS) LAYOUT_WORK=$(FLOW_BUILD)/check_layout \
 	    $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(FLOW_BUILD)/check_layout.log
+	SCAN_ENABLE_ODB=$(FLOW_BUILD)/final/final.odb $(OPENROAD) scripts/check_scan_enable.tcl 2>&1 | tee $(FLOW_BUILD)/check_scan_enable.log
 
 # Render of the final GDS as it is, with cells, macros, pads and routing
 layout-render: gds
