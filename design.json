@@ -104,7 +104,9 @@
       "+test=wrap",
       "+test=lead",
       "+test=resets",
-      "+test=notap"
+      "+test=notap",
+      "+test=fifth_strobe",
+      "+test=short_slots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -21,6 +21,19 @@ RESET_VALUES = {"plan": 0x0000, "mod_lo": 0x0000, "mod_hi": 0x0000, "min_slot": 
 # a bank of a slot younger than that may be dropped, so its slot is not predicted.
 DRAIN_CYCLES = 4000
 
+# A slot is taken as still waiting to leave for this many sample_clk cycles
+# after the strobe that ended it, even with no active unit. Its slot-end marker
+# has to pass the sample FIFO, the front end, the scheduler and a lane before
+# the four status loads, and the bench sees such a slot leave about 35 cycles
+# after its strobe.
+LEAVE_MIN_CYCLES = 8
+
+# Status records and soft-bit port
+STATUS_RECORDS = 4
+STATUS_WORDS = 4
+PORT_CYCLES = 2
+CORE_CYCLES = 6
+
 PLAN_UNITS = {
     0: [(0, 1), (1, 1), (2, 1), (3, 1)],
     1: [(0, 2), (2, 2)],
@@ -65,9 +78,14 @@ class Slot:
         self.base_bank = base_bank
         self.start_cycle = start_cycle
         self.end_cycle = None
+        self.last_bank_cycle = None
+        self.leave_first = None
+        self.leave_last = None
         self.sample_words = 0
         self.dropped = 0
+        self.busy = 0
         self.ignored = 0
+        self.ignored_full = 0
         self.at_risk = 0
         self.tag_count = [0] * UNITS
         self.unknown_reads = 0
@@ -83,7 +101,7 @@ class Slot:
         """Status packet; an unpredicted slot gives the most words it can have dropped."""
         return [
             self.number & 0xFFFF,
-            min(self.dropped + self.at_risk, COUNT_LIMIT),
+            min(self.dropped + self.busy + self.at_risk, COUNT_LIMIT),
             min(self.ignored, COUNT_LIMIT),
             self.missed,
         ]
@@ -98,6 +116,7 @@ class Chip:
         self.current = None
         self.cycle = 0
         self.ambiguous_strobes = 0
+        self.ambiguous_records = 0
 
         # bank contents survive between slots, unknown after power-up
         self.banks = [[[None] * BANK_SAMPLES for _ in range(UNITS)] for _ in range(BANKS)]
@@ -135,15 +154,50 @@ class Chip:
             slot.ignored += 1
             return
 
+        # ignore a strobe while four ended slots wait to leave
+        if slot is not None:
+            surely, maybe = self.waiting_slots()
+            if surely >= STATUS_RECORDS:
+                slot.ignored += 1
+                slot.ignored_full += 1
+                return
+            if maybe >= STATUS_RECORDS:
+                self.ambiguous_records += 1
+
         if slot is not None:
             slot.end_cycle = self.cycle
             self.finish(slot)
+            self.leave_window(slot)
 
         # promote the pending set
         number = len(self.slots)
         base_bank = (SLOT_BANKS * number) % BANKS
         self.current = Slot(number, self.pending, base_bank, self.cycle)
         self.slots.append(self.current)
+
+    def waiting_slots(self):
+        """Ended slots that surely and that maybe still wait to leave the chip."""
+        ended = self.finished_slots()
+        surely = sum(1 for slot in ended if self.cycle < slot.leave_first)
+        maybe = sum(1 for slot in ended if self.cycle < slot.leave_last)
+        return surely, maybe
+
+    def leave_window(self, slot):
+        """Earliest and latest cycle at which a just-ended slot has left the chip."""
+        # an unpredicted slot may find fewer bursts, so count only its status words
+        words = STATUS_WORDS
+        if slot.predicted:
+            words += sum(len(burst["words"]) for burst in slot.bursts)
+        # no burst goes to a lane before the front end has read the slot's last bank
+        ready = slot.end_cycle if slot.last_bank_cycle is None else slot.last_bank_cycle
+        slot.leave_first = max(slot.end_cycle + LEAVE_MIN_CYCLES, ready + words * PORT_CYCLES // CORE_CYCLES)
+        slot.leave_last = slot.end_cycle + DRAIN_CYCLES
+
+        # status packets leave in slot order
+        if slot.number > 0:
+            previous = self.slots[slot.number - 1]
+            slot.leave_first = max(slot.leave_first, previous.leave_first)
+            slot.leave_last = max(slot.leave_last, previous.leave_last)
 
     def sample(self, tag, i, q):
         slot = self.current
@@ -161,8 +215,13 @@ class Chip:
         owner = slot.number - 2 if bank_index < BANKS - SLOT_BANKS else slot.number - 1
         if owner >= 0:
             owner_slot = self.slots[owner]
-            if self.cycle - owner_slot.end_cycle < DRAIN_CYCLES:
+            if self.cycle < owner_slot.leave_first:
+                slot.busy += 1
+                return
+            if self.cycle < owner_slot.leave_last:
                 slot.at_risk += 1
+        if bank_index == SLOT_BANKS - 1:
+            slot.last_bank_cycle = self.cycle
 
         bank = (slot.base_bank + bank_index) % BANKS
         self.banks[bank][tag][index % BANK_SAMPLES] = (i, q)

@@ -82,13 +82,22 @@ def word_bits(words):
     return bits
 
 
-def check_case(case, unpredicted=()):
-    """Compare the model's answer with what was sent; return (errors, bits, failures)."""
+def check_case(case, unpredicted=(), pending_min_slot=0):
+    """Compare the model's answer with what was sent; return (errors, bits, failures).
+
+    pending_min_slot is the number of strobes meant to differ under the pending MIN_SLOT.
+    """
     failures = []
     errors = 0
     total = 0
-    if case.chip.ambiguous_strobes:
-        failures.append("%d strobes depend on whether MIN_SLOT is taken from the pending set" % case.chip.ambiguous_strobes)
+    if case.chip.ambiguous_strobes != pending_min_slot:
+        failures.append("%d strobes depend on whether MIN_SLOT is taken from the pending set, %d expected" % (
+            case.chip.ambiguous_strobes, pending_min_slot))
+    if case.chip.ambiguous_records:
+        failures.append("%d strobes meet a fourth ended slot that may have left the chip" % case.chip.ambiguous_records)
+    taken = [slot.start_cycle for slot in case.chip.slots]
+    if taken != case.starts:
+        failures.append("strobes taken at words %s, the case takes them at %s" % (taken, case.starts))
     for slot in case.slots:
         expected_predicted = slot.number not in unpredicted
         if slot.predicted != expected_predicted:
@@ -147,6 +156,10 @@ def describe(case):
             config["plan"], config["mod_lo"], config["mod_hi"], config["min_slot"], config["sync_min"]))
         text.append("  sample words %d, dropped beyond 1,024 %d, ignored strobes %d, writes that may meet a busy bank %d" % (
             slot.sample_words, slot.dropped, slot.ignored, slot.at_risk))
+        if slot.busy:
+            text.append("  writes dropped because the bank is surely busy %d" % slot.busy)
+        if slot.ignored_full:
+            text.append("  strobes ignored while four ended slots waited %d" % slot.ignored_full)
         if slot.end_cycle is not None:
             text.append("  status words %s" % " ".join("%04X" % word for word in slot.status_words()))
         sent = case.sent[slot.number] if slot.number < len(case.sent) else {}

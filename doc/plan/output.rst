@@ -155,17 +155,21 @@ Lanes and flow control
 The output offers ``symbol_ready`` to one lane a cycle, in turn, so the lanes
 alternate whenever both have symbols and one lane gets every second cycle when
 the other is idle. ``symbol_ready`` depends on registers only. The words leave
-through one queue of four entries in the order their symbols were taken, so
-the port serves the lanes in the same turn.
+through one queue in the order their symbols were taken, so the port serves
+the lanes in the same turn. The queue has four entries with two lanes and
+eight with three.
 
 The last symbol of an 8PSK burst can produce two words in one cycle, so the
 queue takes two writes a cycle. Every data symbol taken reserves one entry,
 and a symbol with ``last`` set reserves two. Entries that a symbol does not
 use are returned when it leaves the packer, and an entry is returned when its
-word leaves the queue. A lane is offered ``symbol_ready`` only while at most
-two entries are reserved, so the queue never overflows, whatever is still in
-the demapper. With 16QAM on both lanes and no stalls, the port carries a word
+word leaves the queue. A lane is offered ``symbol_ready`` only while at least
+two entries are not reserved, so the queue never overflows, whatever is still
+in the demapper. With 16QAM on both lanes and no stalls, the port carries a word
 on 1,684 of 1,687 loads in the unit bench, so four entries keep the port busy.
+A third lane gets a turn only every third cycle, and in a queue of four the
+reservations of the symbols still in the demapper would close some of its turns
+and hold it below one symbol every four cycles, so three lanes need eight.
 
 Soft-bit port
 ^^^^^^^^^^^^^

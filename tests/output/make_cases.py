@@ -50,6 +50,51 @@ RUNS = [
 ]
 
 
+# Runs of the output unit at three lanes. A paced run must keep every lane at
+# one symbol every four cycles. gap is the idle time of a lane between bursts,
+# spread the cycles between the starts of two lanes.
+THREE_LANE_RUNS = [
+    {
+        "name": "qpsk_pace",
+        "paced": 1,
+        "gap": 40,
+        "spread": 1,
+        "slots": [
+            [[(0, 0, 4), (12, 0, 1)], [(4, 0, 4), (13, 0, 1)], [(8, 0, 4), (14, 0, 1)]],
+            [[(0, 0, 2)], [(2, 0, 2), (15, 0, 1)], [(4, 0, 2)]],
+        ],
+    },
+    {
+        "name": "16qam_load",
+        "paced": 0,
+        "gap": 40,
+        "spread": 1,
+        "slots": [
+            [[(0, 2, 1), (1, 2, 1)], [(2, 2, 1), (3, 2, 1)], [(4, 2, 1), (5, 2, 1)]],
+        ],
+    },
+    {
+        "name": "mixed",
+        "paced": 0,
+        "gap": 12,
+        "spread": 1,
+        "slots": [
+            [[(0, 1, 4)], [(4, 1, 2), (6, 2, 1)], [(8, 0, 2), (10, 1, 1), (11, 2, 1)]],
+            [[(12, 2, 1)], [], [(0, 1, 2)]],
+        ],
+    },
+    {
+        "name": "qpsk_together",
+        "paced": 1,
+        "gap": 24,
+        "spread": 0,
+        "slots": [
+            [[(0, 0, 4), (12, 0, 2)], [(4, 0, 4), (14, 0, 1)], [(8, 0, 4), (15, 0, 1)]],
+        ],
+    },
+]
+
+
 def lane_symbol(slot_end, last, tag, modulation, i, q):
     return (slot_end << 31) | (last << 30) | (tag << 26) | (modulation << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF)
 
@@ -73,8 +118,9 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def make_run(index, run, directory, generator):
-    lanes = [[], []]
+def slot_items(run, lane_count, generator):
+    """Lane items, expected words, status records and masks of one run."""
+    lanes = [[] for _ in range(lane_count)]
     expect = []
     status = []
     missed = []
@@ -93,23 +139,42 @@ def make_run(index, run, directory, generator):
                 for n, word in enumerate(words):
                     last = int(n == len(words) - 1)
                     expect.append((slot << 24) | (last << 20) | (tag << 16) | word)
-        for lane in range(2):
+        for lane in range(lane_count):
             lanes[lane].append(lane_symbol(1, 0, 0, 0, 0, 0))
         status.append((slot << 32) | (generator.randint(0, 0xFFFF) << 16) | generator.randint(0, 0xFFFF))
         missed.append(generator.randint(0, 0xFFFF))
 
     # Sort the expected words by slot and tag, keeping their order within a tag
     expect.sort(key=lambda entry: (entry >> 24, (entry >> 16) & 0xF))
-    prefix = os.path.join(directory, f"run{index}_")
-    write_hex(prefix + "lane0.hex", lanes[0], 8)
-    write_hex(prefix + "lane1.hex", lanes[1], 8)
+    return lanes, expect, status, missed
+
+
+def write_items(prefix, lanes, expect, status, missed):
+    for lane, items in enumerate(lanes):
+        write_hex(f"{prefix}lane{lane}.hex", items, 8)
     write_hex(prefix + "expect.hex", expect, 8)
     write_hex(prefix + "status.hex", status, 12)
     write_hex(prefix + "missed.hex", missed, 4)
+
+
+def make_run(index, run, directory, generator):
+    lanes, expect, status, missed = slot_items(run, 2, generator)
+    prefix = os.path.join(directory, f"run{index}_")
+    write_items(prefix, lanes, expect, status, missed)
     stall = int(run["stall"] * 256)
     write_hex(prefix + "info.hex", [len(run["slots"]), len(lanes[0]), len(lanes[1]), len(expect), stall], 8)
     print(f"run {index} ({run['name']}): {len(run['slots'])} slots, "
           f"{len(lanes[0])} + {len(lanes[1])} lane items, {len(expect)} words")
+
+
+def make_three_lane_run(index, run, directory, generator):
+    lanes, expect, status, missed = slot_items(run, 3, generator)
+    prefix = os.path.join(directory, f"three{index}_")
+    write_items(prefix, lanes, expect, status, missed)
+    info = [len(run["slots"]), len(expect), run["paced"], run["gap"], run["spread"]] + [len(items) for items in lanes]
+    write_hex(prefix + "info.hex", info, 8)
+    print(f"three-lane run {index} ({run['name']}): {len(run['slots'])} slots, "
+          f"{' + '.join(str(len(items)) for items in lanes)} lane items, {len(expect)} words")
 
 
 def main():
@@ -120,6 +185,11 @@ def main():
     generator = random.Random(7)
     for index, run in enumerate(RUNS):
         make_run(index, run, arguments.directory, generator)
+
+    # a generator of their own keeps the two-lane runs as they were
+    generator = random.Random(11)
+    for index, run in enumerate(THREE_LANE_RUNS):
+        make_three_lane_run(index, run, arguments.directory, generator)
 
 
 if __name__ == "__main__":

@@ -54,12 +54,20 @@ build "$out/obj" "$root/rtl" tb_output "${output_files[@]}"
 report $? "output bench build"
 build "$out/obj_scheduler" "$root/rtl" tb_scheduler "${scheduler_files[@]}"
 report $? "scheduler bench build"
+build "$out/obj_three" "$root/rtl" tb_three_lanes "${output_files[@]}"
+report $? "three-lane output bench build"
 
 echo "running the output unit bench"
 "$out/obj/Vtb_output" +cases="$cases" > "$out/sim.log" 2>&1
 grep -E "^(run|  |PASS|FAIL)" "$out/sim.log"
 grep -q "^4 passed, 0 failed" "$out/sim.log"
 report $? "output unit bench"
+
+echo "running the output unit bench at three lanes"
+"$out/obj_three/Vtb_three_lanes" +cases="$cases" > "$out/sim_three.log" 2>&1
+grep -E "^(three|  |PASS|FAIL)" "$out/sim_three.log"
+grep -q "^4 passed, 0 failed" "$out/sim_three.log"
+report $? "output unit bench at three lanes"
 
 echo "running the scheduler bench"
 "$out/obj_scheduler/Vtb_scheduler" > "$out/sim_scheduler.log" 2>&1
@@ -75,6 +83,7 @@ mutations=(
     "tb_output|output_unit.sv|s/assign load = soft_clk;/assign load = ~soft_clk;/|port loads where soft_clk rises"
     "tb_output|output_unit.sv|s/2'd1: soft_data <= status.dropped;/2'd1: soft_data <= status.ignored;/|status word 1 swapped"
     "tb_output|output_unit.sv|s/(\&done) \& ~demapper_busy/done[0] \& ~demapper_busy/|status once lane 0 ends"
+    "tb_three_lanes|output_unit.sv|s/localparam int DEPTH = (LANES > 2) ? 8 : 4;/localparam int DEPTH = 4;/|word queue of four at three lanes"
     "tb_scheduler|scheduler.sv|s/if (work\[l\] < best)/if (work[l] <= best)/|highest lane wins a tie"
     "tb_scheduler|scheduler.sv|s/WIDTH_2: burst_work = 5'd2;/WIDTH_2: burst_work = 5'd1;/|50 kHz burst counted as 25 kHz"
     "tb_scheduler|lane_queue.sv|s/space <= filled_next != 5'(DEPTH);/space <= filled_next != 5'(DEPTH + 1);/|queue overfilled"
@@ -91,10 +100,10 @@ for mutation in "${mutations[@]}"; do
         continue
     fi
     echo "running $top on broken RTL: $name"
-    if [ "$top" = tb_output ]; then
-        build "$out/obj_broken" "$broken" "$top" "${output_files[@]}"
-    else
+    if [ "$top" = tb_scheduler ]; then
         build "$out/obj_broken" "$broken" "$top" "${scheduler_files[@]}"
+    else
+        build "$out/obj_broken" "$broken" "$top" "${output_files[@]}"
     fi
     "$out/obj_broken/V$top" +cases="$cases" > "$out/sim_broken.log" 2>&1
     grep -E "^(FAIL|  mismatch)" "$out/sim_broken.log" | head -3 | sed 's/^/  /'
