@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/lipari_demod.toml
 
-.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout layout-render
+.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout check-keepout layout-render
 
 # Test command of CI
 ci: signoff-function units xcheck check-floorplan signoff-size signoff-early
@@ -36,7 +36,7 @@ xcheck:
 # target fails at the end if any did.
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist strict-antenna scan-shift xcheck check-layout clock-tree-report clock-tree-report-routed congestion-map layout-render
+	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist strict-antenna scan-shift xcheck check-layout check-keepout clock-tree-report clock-tree-report-routed congestion-map layout-render
 
 signoff-full: finish gds
 	$(SIGNOFF) -j 8 --out build/signoff/full
@@ -54,6 +54,10 @@ check-layout: finish
 	LAYOUT_ODB=$(FLOW_BUILD)/final/final.odb PLACED_ODB=$(FLOW_BUILD)/6_stitch.odb LAYOUT_LOGS=$(LOGS) LAYOUT_WORK=$(FLOW_BUILD)/check_layout \
 	    $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(FLOW_BUILD)/check_layout.log
 	SCAN_ENABLE_ODB=$(FLOW_BUILD)/final/final.odb $(OPENROAD) scripts/check_scan_enable.tcl 2>&1 | tee $(FLOW_BUILD)/check_scan_enable.log
+
+# Shapes inside the keep-out on the final GDS, where only the top-metal straps may be
+check-keepout: gds
+	$(PYTHON_EXE) scripts/check_keepout_gds.py $(FLOW_BUILD)/final/final.gds --def $(FLOW_BUILD)/final/final.def 2>&1 | tee $(FLOW_BUILD)/check_keepout.log
 
 # Render of the final GDS as it is, with cells, macros, pads and routing
 layout-render: gds
