@@ -53,7 +53,10 @@ scan-shift: handoff
 check-layout: finish
 	LAYOUT_ODB=$(FLOW_BUILD)/final/final.odb PLACED_ODB=$(FLOW_BUILD)/6_stitch.odb LAYOUT_LOGS=$(LOGS) LAYOUT_WORK=$(FLOW_BUILD)/check_layout \
 	    $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(FLOW_BUILD)/check_layout.log
-	SCAN_ENABLE_ODB=$(FLOW_BUILD)/final/final.odb $(OPENROAD) scripts/check_scan_enable.tcl 2>&1 | tee $(FLOW_BUILD)/check_scan_enable.log
+	for corner in slow fast; do \
+	    SCAN_ENABLE_ODB=$(FLOW_BUILD)/final/final.odb SCAN_ENABLE_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef SCAN_ENABLE_CORNER=$$corner \
+	        $(OPENROAD) scripts/check_scan_enable.tcl 2>&1 | tee $(FLOW_BUILD)/check_scan_enable_$$corner.log || exit 1; \
+	done
 
 # Shapes inside the keep-out on the final GDS, where only the top-metal straps may be
 check-keepout: gds

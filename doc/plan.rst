@@ -545,8 +545,18 @@ since are these:
        clock about 1 ns before its registers and its enable from the band
    * - macros held deselected during scan shift, ``A_BIST_EN`` low in test mode
      - design review finding R1
+   * - a later strobe is taken only while the status queue has room for the
+       record of the slot that it ends
+     - failing bench case (``fifth_strobe``): the fifth ended slot's record
+       was dropped by the full queue, and every later status packet was paired
+       with the wrong slot until ``rst_n``
+   * - the output unit's word queue has eight entries at three lanes
+     - failing unit bench at ``LANES`` = 3: the lanes were held to 4.23 to
+       4.36 cycles a symbol
 
 They add 1.9% to the synthesized cell area, within the repair allowance, so
-the core keeps its size. A change that
+the core keeps its size. The word queue change leaves the design at two lanes
+as it was, and the strobe rule takes the synthesized netlist from 113,412 to
+113,436 cells. A change that
 alters the synthesized area by more than the repair allowance also calls for
 the core to be sized again.

@@ -169,10 +169,12 @@ Surviving mutants
 Three mutants survive with no test, because no behaviour that the
 specification states can show them:
 
-* a redundant term in the first-strobe logic (``slot_control.sv:49``)
+* a redundant term in the first-strobe logic (``slot_control.sv:52``)
 * a fetch flag that is rewritten before it is read (``lane_fetch.sv:162``)
 * the output queue's reservation limit, which only reorders words of two
-  lanes (``output_unit.sv:86``)
+  lanes (``output_unit.sv:91``); the output unit's bench at three lanes
+  shows the limit's rate, but the sign-off's mutants run on the top-level
+  bench at two lanes
 
 A fourth survivor of an earlier draw, a collar read flag without reset whose
 read data no reader takes, still has no test.
