@@ -104,9 +104,7 @@
       "+test=wrap",
       "+test=lead",
       "+test=resets",
-      "+test=notap",
-      "+test=fifth_strobe",
-      "+test=short_slots"
+      "+test=notap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -547,7 +547,8 @@ since are these:
      - design review finding R1
    * - a later strobe is taken only while the status queue has room for the
        record of the slot that it ends
-     - failing bench case (``fifth_strobe``): the fifth ended slot's record
+     - failing bench run (``lead``, its strobes back to back and its short
+       slots): the fifth ended slot's record
        was dropped by the full queue, and every later status packet was paired
        with the wrong slot until ``rst_n``
    * - the output unit's word queue has eight entries at three lanes

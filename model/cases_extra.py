@@ -79,7 +79,7 @@ def wrap():
     return save("wrap", case, "Two full slots of 16 units at 25 kHz, every modulation.", notes)
 
 
-# Case: tag 15 runs 100 samples ahead of every other tag
+# Case: tag 15 runs 100 samples ahead of every other tag, then strobes meet a full status queue twice
 def lead():
     case = vectors.Case(812)
     assignments = {0: MOD_16QAM, 1: MOD_8PSK, 15: MOD_QPSK}
@@ -100,57 +100,67 @@ def lead():
         if index >= ahead:
             for tag in range(15):
                 case.port.sample(tag, *tags[tag][index - ahead])
+
+    # end slot 0 into a slot with every unit off and MIN_SLOT 0, and let slot 0 leave
+    case.configure(modulation=transmit.modulation_word({}), min_slot=0)
     case.strobe()
-    case.run()
+    case.port.idle(lipari.DRAIN_CYCLES)
     notes = [
         "Every tag sends 1,024 samples. Tag 15 sends its first %d samples alone and then stays %d" % (ahead, ahead),
         "samples ahead of tags 0 to 14, within the 128 samples that a unit may run ahead, so it completes",
         "each bank before them. Tags 2 to 14 carry low noise and their units are off.",
+        "",
     ]
-    return save("lead", case, "Units 0, 1 and 15 at 25 kHz, with tag 15 running ahead of every other tag.", notes)
+    notes += back_to_back(case)
+    notes += [""]
+    notes += short_slots(case)
+    case.run()
+    description = ("Units 0, 1 and 15 at 25 kHz with tag 15 running ahead of every other tag, then strobes that meet "
+                   "four ended slots, first back to back and then behind a draining 16QAM slot.")
+    return save("lead", case, description, notes, pending_min_slot=1)
 
 
-# Case: six strobes back to back, the sixth meeting four ended slots
-def fifth_strobe():
-    case = vectors.Case(813)
-    case.configure(modulation=transmit.modulation_word({}), min_slot=0)
+# Scenario: strobes on consecutive cycles until one meets four ended slots, then a slot of 16 pi/4-QPSK units
+def back_to_back(case):
+    """Append the scenario to a running slot with MIN_SLOT 0, every unit off and no ended slot waiting; return its notes."""
+    first = len(case.port.words)
+    slot = len(case.starts) - 1
 
-    # slots 0 to 4 start on five strobes in a row, and the sixth is ignored
-    for strobe in range(6):
-        case.strobe(taken=strobe < 5)
+    # end four slots on consecutive cycles; the next strobe is ignored
+    for strobe in range(lipari.STATUS_RECORDS + 1):
+        case.strobe(taken=strobe < lipari.STATUS_RECORDS)
     case.port.idle(lipari.DRAIN_CYCLES)
 
-    # slot 5: a pi/4-QPSK burst on every unit, exactly MIN_SLOT sample words
+    # send a pi/4-QPSK burst on every unit, exactly MIN_SLOT sample words
     assignments = {unit: MOD_QPSK for unit in range(16)}
     case.configure(modulation=transmit.modulation_word(assignments), min_slot=0x4000)
     case.strobe()
     tags = case.traffic([(tag, 1, MOD_QPSK, True) for tag in range(16)], snr_db=30.0)
     case.send(tags)
-    case.strobe()
-    case.run()
-    first = case.starts[0]
-    notes = [
-        "MIN_SLOT is 0 and every unit is off for slots 0 to 4. The strobes at words %d to %d come on six" % (first, first + 5),
-        "consecutive sample_clk cycles. The first starts slot 0 and the next four end slots 0 to 3, so the sixth",
-        "meets four ended slots that have not left the chip. It is ignored and counted in status word 2 of",
-        "slot 4, which goes on. The model takes an ended slot as waiting for at least %d cycles after its" % lipari.LEAVE_MIN_CYCLES,
-        "strobe, and as gone %d cycles after it, so the idle words after the sixth strobe let all four" % lipari.DRAIN_CYCLES,
-        "leave before slot 4 ends.",
-        "The strobe that ends slot 4 comes after no sample word: slot 4 started with MIN_SLOT 0, so it is",
-        "taken although the pending MIN_SLOT is then 16,384. Slot 5 ends on the strobe after exactly",
-        "16,384 sample words.",
+    return [
+        "MIN_SLOT is 0 and every unit is off for slots %d to %d. The strobes at words %d to %d come on five" % (
+            slot, slot + 4, first, first + 4),
+        "consecutive sample_clk cycles. The first four end slots %d to %d, so the fifth meets four ended" % (slot, slot + 3),
+        "slots that have not left the chip. It is ignored and counted in status word 2 of slot %d, which" % (slot + 4),
+        "goes on. The model takes an ended slot as waiting for at least %d cycles after its strobe, and as" % lipari.LEAVE_MIN_CYCLES,
+        "gone %d cycles after it, so the idle words after the fifth strobe let all four leave before slot %d" % (
+            lipari.DRAIN_CYCLES, slot + 4),
+        "ends. The strobe that ends slot %d comes after no sample word: slot %d started with MIN_SLOT 0, so" % (
+            slot + 4, slot + 4),
+        "it is taken although the pending MIN_SLOT is then 16,384. Slot %d carries 16 pi/4-QPSK bursts and" % (slot + 5),
+        "ends on the strobe after exactly 16,384 sample words.",
     ]
-    return save("fifth_strobe", case, "Six strobes back to back, then a slot of 16 pi/4-QPSK units.", notes, pending_min_slot=1)
 
 
-# Case: four short slots end while a full 16QAM slot drains
-def short_slots():
-    case = vectors.Case(814)
+# Scenario: four short slots end while a full 16QAM slot drains, then a slot of every modulation
+def short_slots(case):
+    """Append the scenario to a running slot that its next strobe ends; return its notes."""
     qam = {unit: MOD_16QAM for unit in range(16)}
     case.configure(modulation=transmit.modulation_word(qam))
     case.strobe()
+    full = len(case.starts) - 1
 
-    # slot 0: 16QAM on every unit, with the settings of slots 1 to 4 written halfway
+    # send 16QAM on every unit, with the settings of the short slots written halfway
     tags = case.traffic([(tag, 1, MOD_16QAM, True) for tag in range(16)], snr_db=30.0)
     half = lipari.TAG_SAMPLES // 2
     case.send(tags, count=half)
@@ -158,14 +168,14 @@ def short_slots():
     case.send(tags, first=half, count=lipari.TAG_SAMPLES - half)
     case.strobe()
 
-    # slots 1 to 4: MIN_SLOT sample words each at full rate; the strobe after slot 4 is ignored
+    # send MIN_SLOT sample words a slot at full rate; the strobe after the fourth is ignored
     for slot in range(4):
         for index in range(SHORT_SLOT):
             case.port.sample(index % 16, case.rng.randrange(-40, 40), case.rng.randrange(-40, 40))
         case.strobe(taken=slot < 3)
     ignored_word = len(case.port.words) - 1
 
-    # slot 5 after every ended slot has left, every modulation
+    # send a slot of every modulation after every ended slot has left
     case.port.idle(lipari.DRAIN_CYCLES)
     modulations = [MOD_QPSK, MOD_8PSK, MOD_16QAM]
     assignments = {unit: modulations[unit % 3] for unit in range(16)}
@@ -174,22 +184,24 @@ def short_slots():
     tags = case.traffic([(tag, 1, assignments[tag], True) for tag in range(16)], snr_db=30.0)
     case.send(tags)
     case.strobe()
-    case.run()
-    notes = [
-        "Slot 0 carries 6,720 soft-bit words, which need at least 13,440 core cycles at the port after its",
-        "last sample. MIN_SLOT is 300 from slot 1 on. Slots 1 to 4 take %d sample words each with every unit" % SHORT_SLOT,
-        "off, so the strobes that end slots 1, 2 and 3 are taken while slot 0 still drains, and the strobe",
-        "at word %d, which would end slot 4, meets four ended slots and is ignored. Slot 4 goes on until" % ignored_word,
-        "the strobe after the idle words, by which time slots 0 to 3 have left.",
-        "Slots 2, 3 and 4 write only into their first bank, which a draining slot still holds, so all",
-        "their samples are dropped and counted in status word 1.",
+    return [
+        "Slot %d carries 6,720 soft-bit words, which need at least 13,440 core cycles at the port after its" % full,
+        "last sample. MIN_SLOT is %d from slot %d on. Slots %d to %d take %d sample words each with every" % (
+            SHORT_SLOT, full + 1, full + 1, full + 4, SHORT_SLOT),
+        "unit off, so the strobes that end slots %d, %d and %d are taken while slot %d still drains, and" % (
+            full + 1, full + 2, full + 3, full),
+        "the strobe at word %d, which would end slot %d, meets four ended slots and is ignored. Slot %d" % (
+            ignored_word, full + 4, full + 4),
+        "goes on until the strobe after the idle words, by which time slots %d to %d have left." % (full, full + 3),
+        "Slots %d, %d and %d write only into their first bank, which a draining slot still holds, so all" % (
+            full + 2, full + 3, full + 4),
+        "their samples are dropped and counted in status word 1. Slot %d carries every modulation." % (full + 5),
     ]
-    return save("short_slots", case, "Four short slots end while a full 16QAM slot drains, then a slot of every modulation.", notes)
 
 
 def main():
     print("writing cases to %s" % vectors.CASES)
-    results = [wrap(), lead(), fifth_strobe(), short_slots()]
+    results = [wrap(), lead()]
     failed = results.count(False)
     print("%d passed, %d failed" % (len(results) - failed, failed))
     return 1 if failed else 0

@@ -675,7 +675,7 @@ module lipari_tb;
             "mbist_fault": run_mbist_fault();
             "resets": run_resets("reset_mid");
             "notap": run_notap("wide");
-            "plans", "wide", "mixed", "early_strobe", "outrun", "wrap", "lead", "fifth_strobe", "short_slots": run_case(test);
+            "plans", "wide", "mixed", "early_strobe", "outrun", "wrap", "lead": run_case(test);
             default: fail($sformatf("unknown test '%s'", test));
         endcase
         finish_run();

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench/run}
 models=${BENCH_MODELS:-build/bench/cell_models}
 period_ns=8.68
-tests=${*:-workload mbist mbist_fault plans wide mixed early_strobe outrun wrap lead resets notap fifth_strobe short_slots}
+tests=${*:-workload mbist mbist_fault plans wide mixed early_strobe outrun wrap lead resets notap}
 
 # Collect the design files, package first
 if [ -n "${BENCH_RTL:-}" ]; then
