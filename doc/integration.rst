@@ -267,6 +267,25 @@ checks (``signoff/pending``), with release 1.0 beside them.
      - not run
      - 0 gates over the ratio of 200. 311 SRAM inputs have their diode
        joined above Metal2, at ratios of 61.3 or less
+   * - status records with ``MIN_SLOT`` below 4,096 words
+     - as release 1.1
+     - a fifth slot that ends while four ended slots wait to leave loses its
+       status record, and every later status packet carries the slot before
+       it until ``rst_n``. Keep ``MIN_SLOT`` at or above 4,096 with these
+       releases
+   * - scan enable between shift and capture
+     - as release 1.1
+     - not timed, because both scan modes held ``sample_valid`` constant.
+       Change it 16 ns after a rising edge of ``core_clk``, late in the scan
+       input budget, and no report shows that every scan flip-flop and clock
+       gate sees it before the next edge
+   * - fill in the keep-out
+     - as release 1.1
+     - Activ, GatPoly and Metal2 fill lies in bands along the keep-out's west
+       and south sides, where the density step placed it. The bands' width
+       and area were written only to that run's GDS log, which is not kept.
+       Removing them lowers the 800 um density windows that overlap the
+       keep-out
 
 Hand-off views
 --------------

@@ -159,12 +159,13 @@ on the synthesized netlist and `signoff run --early` on the placed database.
 | `make strict-antenna` | the strict antenna reading of the final GDS (`scripts/strict_antenna.py`), the kit's antenna deck without credit for diffusion joined above the layer judged. It fails on any marker |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
-| `make gds` | streams `build/flow/final/final.gds` with seal ring and fill |
+| `make gds` | streams `build/flow/final/final.gds` with seal ring and fill, and no fill in the keep-out |
+| `make check-keepout` | fails on any shape inside the keep-out of the final GDS other than the TopMetal1 and TopMetal2 straps (`scripts/check_keepout_gds.py`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, the constraints of every mode, the scan chain description and a manifest in `build/flow/handoff/`. It fails on a missing or empty view |
 | `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast on the tree stage's database (`build/flow/clock_tree_*.rpt`). `CLOCK_ODB` with `CLOCK_SPEF` names another database and its extraction, or with `CLOCK_GUIDE` a global-routed database and its guides |
 | `make clock-tree-report-routed` | the same on the antenna stage's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
-| `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
-| `make check-layout` | hold buffers, scan wire share, port register skew and the floorplan items on the final database, and the utilization on the stitched database (the routed figure reported beside it) |
+| `make check-floorplan` | holds the stitched design to the floorplan and scan targets, and fails on a scan enable pin without setup and hold checks in capture (`scripts/check_scan_enable.tcl`) |
+| `make check-layout` | hold buffers, scan wire share, port register skew and the floorplan items on the final database, and the utilization on the stitched database (the routed figure reported beside it); the scan enable's worst setup and hold slack in capture at slow and fast with the extracted wires |
 | `make scan-shift` | flushes patterns through all 16 chains of the final netlist with the chain description, and checks that no macro enable toggles during shift (Icarus) |
 | `make signoff-early` | the sign-off command's early checks on the placed database |
 | `make signoff` | rebuilds everything to GDS, runs the full sign-off, the MBIST power case and the project's own scripts. It ends with an error while one of those scripts fails |
