@@ -439,6 +439,8 @@ placed utilization must stay within 53% +-1.
 
 The keep-out has a placement blockage and a routing blockage on Metal1 to
 TopMetal1, so only the TopMetal1 and TopMetal2 straps of the grid cross it.
+Fill stays out of it on every layer, so the 800 um density windows that
+overlap it are met by the fill around it.
 
 The macros sit in two stacks around a central logic band. The north stack has
 rows N1 (pins down, toward the band), N2 (pins up) and N3 (pins down), with

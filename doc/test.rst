@@ -83,8 +83,10 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 The shift and capture constraints time ``core_clk`` at 40 ns (25 MHz) with
-``test_mode`` high, and hold the scan enable at 1 and 0 respectively by case
-analysis. At the pins they assume:
+``test_mode`` high. Shift holds the scan enable at 1 by case analysis.
+Capture leaves it free, so the change of ``sample_valid`` between the last
+shift edge and the capture edge, and back, is timed from its pad to every scan
+flip-flop and clock gate. At the pins they assume:
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +123,10 @@ follows:
    A scan test leaves arbitrary values in the BIST sequencer, ``bist_mode``
    among them.
 
-Because both modes hold the scan enable constant, the change of
-``sample_valid`` between shift and capture is timed in neither of them.
-Change it within 16 ns after a rising edge, as you do the scan inputs, and
-leave the rest of that 40 ns period for it to reach every scan flip-flop and
-clock gate before the next rising edge.
+Change ``sample_valid`` from 0 to 16 ns after a rising edge of ``core_clk``,
+as you do the scan inputs. ``make check-layout`` reports the enable's worst
+setup and hold slack in capture at slow and fast. Release 1.1 held the enable
+constant in both modes, so in that layout the change is not timed.
 
 The clock gates are ``sg13g2_slgcp_1`` cells with the scan enable on their
 test enable, so every gated clock runs while you shift. In capture the gates

@@ -8,6 +8,25 @@ read_stage $build_dir/9_antenna.odb slow
 read_mode_sdc func
 file mkdir $build_dir/final
 
+# Clear the row ends at the keep-out
+# A fill cell's NWell and implant reach past its outline, 0.24 um at the sides and 0.39 um at the top, so the fill cells
+# that end at the keep-out would put them inside it. Those cells are taken out, and any other cell that close stops the stage.
+set block [ord::get_db_block]
+set reach [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
+lassign [keepout_box] x0 y0 x1 y1
+set removed 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] + $reach <= $x0 || [$box xMin] - $reach >= $x1 || [$box yMax] + $reach <= $y0 || [$box yMin] - $reach >= $y1} continue
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_fill_* $master]} {
+        stage_error "[$inst getName] ($master) ends within 0.4 um of the keep-out"
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+}
+puts "Finish: $removed fill cells taken out at the keep-out's edge"
+
 # Write the layout
 write_db $build_dir/final/final.odb
 write_def $build_dir/final/final.def

@@ -47,8 +47,11 @@ FRONT_END = {"name": "fill_activ_gatpoly", "pitch": (4.6, 4.8),
 
 def metal_patterns(name, number):
     # The later patterns shift their origin to reach into the gaps between routed wires, bars along the routing direction first.
+    # Metal2 takes a larger square, because its routing leaves the 800 um windows that overlap the empty keep-out near the
+    # kit's 25% minimum.
     bar, pitch = ((0, 0, 4.0, 1.0), (4.45, 1.45)) if name in HORIZONTAL else ((0, 0, 1.0, 4.0), (1.45, 4.45))
-    return [{"name": f"fill_{name.lower()}", "pitch": (4.2, 4.2), "shapes": {(number, FILLER): [(0.6, 0.6, 3.6, 3.6)]}},
+    square = (0.3, 0.3, 3.9, 3.9) if name == "Metal2" else (0.6, 0.6, 3.6, 3.6)
+    return [{"name": f"fill_{name.lower()}", "pitch": (4.2, 4.2), "shapes": {(number, FILLER): [square]}},
             {"name": f"fill_{name.lower()}_bar", "pitch": pitch, "shapes": {(number, FILLER): [bar]}, "shifted": True},
             {"name": f"fill_{name.lower()}_small", "pitch": (1.45, 1.45), "shapes": {(number, FILLER): [(0, 0, 1.0, 1.0)]},
              "shifted": True}]
@@ -520,51 +523,6 @@ def report_densities(figures, title):
             print(f"    and {len(outside) - 3} more windows outside the limits", flush=True)
 
 
-# Share of its pitch that a group's first pattern covers
-def coverage(group, name):
-    pattern = group["patterns"][0]
-    layers = DENSITY[name][0]
-    covered = sum((x1 - x0) * (y1 - y0) for layer, boxes in pattern["shapes"].items() if layer in layers for x0, y0, x1, y1 in boxes)
-    return covered / (pattern["pitch"][0] * pattern["pitch"][1])
-
-
-SIDES = [("west",), ("east",), ("south",), ("north",), ("west", "south"), ("west", "north"), ("east", "south"), ("east", "north")]
-
-
-# Smallest band of the keep-out, along one side or two that meet, whose fill lifts a group's layers to their minimum
-# Each minimum is aimed at with one point to spare, and the fill is taken at four fifths of its pattern's coverage.
-def keepout_band(figures, group, keepout):
-    box, die = keepout.bbox(), Job.top.bbox()
-    needs = []
-    for name in group["density"]:
-        share, windows = figures[name]
-        _, low, _, window_low, _ = DENSITY[name]
-        gain = 0.8 * coverage(group, name)
-        if gain <= 0:
-            continue
-        if share < low + 0.01:
-            needs.append((die, (low + 0.01 - share) * die.area(), gain))
-        for value, window in windows if window_low is not None else []:
-            if value < window_low + 0.01 and window.overlaps(box):
-                needs.append((window, (window_low + 0.01 - value) * window.area(), gain))
-    if not needs:
-        return db.Region(), (), 0
-    best = (keepout.dup(), ("west", "east", "south", "north"), max(box.width(), box.height()))
-    step = um(Job.layout, group["patterns"][0]["pitch"][1])
-    for sides in SIDES:
-        for width in range(step, max(box.width(), box.height()), step):
-            inner = db.Box(box.left + width * ("west" in sides), box.bottom + width * ("south" in sides),
-                           box.right - width * ("east" in sides), box.top - width * ("north" in sides))
-            if inner.empty():
-                break
-            band = keepout - db.Region(inner)
-            if all((band & db.Region(place)).area() * gain >= need for place, need, gain in needs):
-                if band.area() < best[0].area():
-                    best = (band, sides, width)
-                break
-    return best
-
-
 def main():
     parser = argparse.ArgumentParser(description="Stream the routed design to GDS with its cells, seal ring and fill.")
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="routed DEF")
@@ -593,7 +551,7 @@ def main():
         Job.keep_clear[group["name"]] = keep_clear(group)
     keepout = keepout_boxes(arguments.def_file, layout)
     for box in keepout.each():
-        say(f"keep-out: {box.bbox().to_dtype(layout.dbu)} left unfilled unless density needs it")
+        say(f"keep-out: {box.bbox().to_dtype(layout.dbu)} left unfilled")
     frames = {group["name"]: inner.sized(-um(layout, group["inset"])) for group in GROUPS}
     counts = fill(GROUPS, lambda group: frames[group["name"]], lambda group: keepout, arguments.threads)
     shapes = fill_shapes(counts)
@@ -603,24 +561,7 @@ def main():
             if not shapes.get((number, purpose)):
                 stop(f"no {FILL_NAMES[number]}:filler placed")
     figures = densities(arguments.threads)
-    report_densities(figures, "outside the keep-out")
-
-    # Fill the keep-out only where a density minimum cannot be met without it
-    forced = {group["name"]: keepout_band(figures, group, keepout) for group in GROUPS}
-    opened = [group for group in GROUPS if not forced[group["name"]][0].is_empty()]
-    for group in opened:
-        band, sides, width = forced[group["name"]]
-        say(f"keep-out: {group['name']} filled over {band.area() * layout.dbu ** 2:.0f} of {keepout.area() * layout.dbu ** 2:.0f} um2,"
-            f" a band {width * layout.dbu:.1f} um wide along its {' and '.join(sides)} side{'s' if len(sides) > 1 else ''},"
-            " as its density minimum needs")
-    if opened:
-        more = fill(opened, lambda group: frames[group["name"]] & forced[group["name"]][0].sized(-um(layout, group["clearance"])),
-                    lambda group: db.Region(), arguments.threads)
-        say("keep-out fill: " + describe(fill_shapes(more)))
-        figures = densities(arguments.threads)
-        report_densities(figures, "with the keep-out fill")
-    else:
-        say("keep-out: no fill needed")
+    report_densities(figures, "with the keep-out empty")
 
     # Write the layout, under its own name only once complete
     options = db.SaveLayoutOptions()
