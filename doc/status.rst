@@ -5,7 +5,9 @@ The current layout of Lipari-DEMOD is release 1.1, which ``make signoff``
 rebuilt from a clean checkout (``runs/release_1_1.rst``): the clean
 rebuild's layout of ``de19322`` (``runs/clean_rebuild.rst``) with the antenna
 stage after the skew stage. The sign-off command passes it, and the
-project's own routed skew target is missed.
+project's own routed skew target is missed. The RTL, the capture constraints
+and the fill have been repaired since (``runs/repair_layout.rst``), and the
+layout of the repaired RTL is being built.
 
 Closed
 ------
@@ -44,6 +46,19 @@ Open items
 
 The items below are open on the current layout, in the design or in its
 tests.
+
+Layout of the repaired RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 loses the status record of a fifth ended slot, holds a third
+lane below one symbol every four cycles, times its scan enable in no mode and
+has fill inside the keep-out. The repairs change the netlist, so the chip is
+laid out again. That run has built every stage through the detailed route
+(``runs/repair_layout.rst``). Its scan enable is timed and met on the routed
+database, and a GDS streamed from that database with the repaired fill has
+only the top-metal straps inside the keep-out. The ECO and later stages, the
+final GDS, the sign-off and the project's own scripts are still to run, and
+``signoff/pending`` keeps the scan enable and keep-out rows until they have.
 
 Routed core register skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,12 +145,13 @@ the router left 140 markers over the banks after 15 passes
 (``runs/route_first.rst``), and at global route the north read bus got worse
 (design review, finding R3).
 
-Fill beside the keep-out
-~~~~~~~~~~~~~~~~~~~~~~~~
+Fill in the keep-out of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fill covers bands along the west and south sides of the keep-out on Activ,
-poly and Metal2, because the 800 um density windows need them. The keep-out
-is otherwise empty.
+In release 1.1, fill covers bands along the west and south sides of the
+keep-out on Activ, GatPoly and Metal2, because the GDS stream's density
+estimate asked for them. The repaired stream leaves the keep-out empty and
+meets the 800 um windows beside it with a larger Metal2 fill square.
 
 Extra DRC rules
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,164 @@
+Layout of the repaired RTL
+==========================
+
+Release 1.1 was laid out from RTL and constraints with four faults: a fifth
+ended slot lost its status record, a third lane could not keep one symbol
+every four cycles, the scan enable was timed in no mode, and fill lay inside
+the keep-out. The repairs change the netlist, so the chip is laid out again
+from synthesis in one run. This record gives that run as far as it has gone,
+and the trials on its routed database that decided the keep-out repair.
+
+Repairs
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause
+     - Repair
+     - Test that failed before and passes after
+   * - lost status record
+     - ``slot_control`` pushed the ended slot's record into the four-entry
+       status queue with the queue's full flag unconnected, and the queue
+       drops a push while full
+     - a strobe is taken only while the queue has room, and is otherwise
+       ignored and counted in status word 2 (interface, Slots and strobes);
+       the reference model keeps the same rule
+     - bench run ``lead``: 10,118 mismatches before (slot 5 status word 0:
+       expected 0005, seen 0006), pass after
+   * - three-lane rate
+     - at ``LANES`` = 3, the reservations of the symbols in the demapper
+       filled the four-entry word queue's limit at a lane's turn
+     - the queue is eight entries deep at three lanes, four at two
+     - output unit bench at three lanes: 4.36 cycles a symbol before, 4.00
+       after
+   * - untimed scan enable
+     - both scan modes held ``sample_valid`` by case analysis, and the
+       functional modes hold ``test_mode`` low
+     - capture leaves ``sample_valid`` free at its 0 to 16 ns budget, and the
+       tree stage's hold repair in capture fixes the enable's hold
+     - ``scripts/check_scan_enable.tcl``: 10,265 of 10,265 pins untimed
+       before, all timed after (stitched database)
+   * - fill in the keep-out
+     - ``flow/gds.py`` filled bands inside the keep-out where a density
+       window missed the kit's minimum by its own estimate, and the fill
+       cells at the row ends draw NWell and pSD 0.24 um past their outline
+     - no fill inside the keep-out, a larger Metal2 fill square, and the
+       finish stage takes out the fill cells within 0.4 um of the keep-out
+     - ``scripts/check_keepout_gds.py``: Metal2 fill (224 shapes) before,
+       and NWell and pSD of 133 fill cells with the new fill alone; pass
+       with both (routed database of this run)
+
+At ``LANES`` = 2 the output unit is unchanged. The strobe rule takes the
+synthesized netlist from 113,412 to 113,436 cells.
+
+Run
+---
+
+``make antenna`` in a clone of ``5b4ebd8`` (the RTL and capture constraint
+repairs) under ``/var/cache``, with the environment emptied as in CI, tree,
+routing and post-route stages on 8 threads and the others on 4. The keep-out
+repair came later (``bdc9604``) and changes only the finish stage and the
+GDS stream, so the stage keys through the antenna stage are those of the
+present flow. CI rehearsals and the trials below ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC, 2026-12-26)
+     - Time
+     - Figures
+   * - synthesis
+     - 12:25
+     - 2.5 min
+     - 113,436 cells
+   * - floorplan, scan replacement, power grid
+     - 12:26
+     - 0.6 min
+     -
+   * - placement and mode checks
+     - 12:42
+     - 16 min
+     -
+   * - scan stitching
+     - 12:44
+     - 2 min
+     - 16 chains of 633 to 634 flops, 2 lockup latches
+   * - clock trees, setup and hold repair
+     - 12:59
+     - 15 min
+     - registers 4.218 to 4.530 ns (0.312 ns) on placement estimates;
+       setup at slow -0.229 ns after repair; hold buffers 13 (func), 157
+       (shift), 20 (capture)
+   * - global route with repair and antennas
+     - 13:24
+     - 25 min
+     - no overflow; setup at slow -0.951 ns after repair (-1.697 ns before)
+   * - detailed route
+     - 14:51
+     - 87 min
+     - 0 router markers; antenna rounds of 25, 2 and 0 nets
+
+Scan enable on the routed database
+----------------------------------
+
+The hold repair in capture at the tree stage found 5,096 endpoints at
+-1.183 ns at fast and fixed them with 20 buffers. Three of them
+(``sg13g2_dlygate4sd3_1``) sit between the ``sample_valid`` pad and the gate
+that makes the scan enable, so the delay is taken once for the whole tree and
+the functional path from the pad does not see it. ``check_scan_enable.tcl``
+on ``9_route.odb`` with the stage's extraction:
+
+.. code-block:: text
+
+   PASS 10574 scan enable pins timed in capture at slow: worst setup slack 14.118 ns, worst hold slack 1.114 ns
+   PASS 10574 scan enable pins timed in capture at fast: worst setup slack 20.574 ns, worst hold slack 0.216 ns
+
+The pin count is larger than at stitching because the tree stage copies
+clock gates.
+
+Keep-out trials
+---------------
+
+Each trial streamed ``9_route.odb`` to GDS with ``flow/gds.py`` outside the
+build. Densities are gds.py's estimates unless marked as counted, which
+flattens every shape of the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Metal2 window (2400,1600;3200,2400)
+     - Metal2 global
+     - Inside the keep-out
+   * - earlier gds.py
+     - 23.4% without keep-out fill, so a 4.2 um band was filled
+     - 37.0%
+     - Metal2 fill
+   * - no keep-out fill, Metal2 square 3.0 um
+     - 23.4% (22.8% counted), under the kit's 25%
+     - 37.0%
+     - nothing but straps
+   * - no keep-out fill, Metal2 square 3.6 um
+     - 26.7% (28.7% counted)
+     - 43.8%
+     - NWell and pSD of 133 row-end fill cells, 0.24 um deep
+   * - the same with the finish stage's row-end step
+     - 26.7%
+     - 43.8%
+     - nothing but straps (check passes)
+
+The counted window is core beside the keep-out at 42.5% to 45.3%, the gap
+between core and pad row at 65.9% and the pad cells at 6.8%. Every other
+layer reads as before: Activ windows 25.2% at the lowest, GatPoly 17.1%
+global, Metal3 windows 27.9% at the lowest. The sign-off ``placement`` check
+passes on the finish step's database.
+
+Not run
+-------
+
+The ECO and every later stage, the GDS of this run, the sign-off batch and
+the project's own scripts on the final database. The layout of the repaired
+RTL is therefore not signed off.

@@ -23,7 +23,11 @@ The figures are from the release 1.1 run ([record](runs/release_1_1.rst)):
 `make signoff` from a clean checkout, its stages through the skew stage at
 `f829a21` and the antenna stage, GDS and batch at `10f5770` (equal stage
 keys), judged again by `make signoff` at the release commit `08764af`.
-`runs/signoff.csv` holds its sign-off figures.
+`runs/signoff.csv` holds its sign-off figures. The RTL, the capture
+constraints and the fill have been repaired since (Repairs after release 1.1,
+below). The layout of the repaired RTL is not finished, so a figure below is
+release 1.1's unless the row names the repair run
+([record](runs/repair_layout.rst)).
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
@@ -36,10 +40,11 @@ keys), judged again by `make signoff` at the release commit `08764af`.
 | Utilization at global placement, before the clock tree | 53% +-1 | 53.82%. Routed 57.70% with the tree, repair, hold buffers and diodes (reported, not judged) | `make check-layout`, sign-off `placement` |
 | Core register skew at slow (specification, Clock trees) | 0.40 ns | **missed**, 0.700 ns routed and extracted, after five attempts (Status, below). 0.329 ns at the tree stage with placement estimates | `make clock-tree-report-routed`, `make clock-tree-report` |
 | Core aspect ratio, die | at most 1.2, die at most 10,145,254 um2 | 1.19. Core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
-| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | 501.6 um square, nothing inside. Fill bands on Activ, poly and Metal2 along its west and south sides | `make check-layout`, `make gds` |
+| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | **missed** in release 1.1: 501.6 um square with no cell, but fill bands on Activ, GatPoly and Metal2 inside it along its west and south sides (their width and area were written only to that run's log, which is not kept). The repaired flow leaves it empty: on a GDS of the repair run's routed database only the straps are inside | `make check-keepout`, `make check-layout` |
+| Scan enable change between shift and capture | scan input budget, 16 ns in, setup and hold | **missed** in release 1.1: timed in no mode. The repaired capture constraints time it: +14.118 ns setup at slow and +0.216 ns hold at fast on the repair run's routed database | `make check-floorplan`, `make check-layout`, sign-off `slack` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
 | Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.914 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
-| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run | sign-off `bench` |
+| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run, on the repaired RTL (CI at `6697673`). Release 1.1's RTL fails the `lead` run (lost status record) | sign-off `bench` |
 | Bench runs on the synthesized and the final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Final netlist against the synthesized one, and against the RTL | equal | pass, 6 of 6 and 7 of 7 items | sign-off `equiv`, `rtl` |
 | Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
@@ -59,12 +64,19 @@ keys), judged again by `make signoff` at the release commit `08764af`.
 ## Status
 
 Closed: the specification, interface, bit-exact reference model, full RTL at
-`LANES` = 2 (frozen at `44f9bb8`) and bench, the physical flow to the GDS with
-seal ring and fill, the antenna stage and the strict antenna reading, the
-hand-off views, the scan shift simulation of the final netlist, release 1.0
-with its sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
+`LANES` = 2 (frozen at `44f9bb8`, with the repairs that the specification's
+RTL freeze table lists) and bench, the physical flow to the GDS with seal ring
+and fill, the antenna stage and the strict antenna reading, the hand-off
+views, the scan shift simulation of the final netlist, release 1.0 with its
+sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
 
 Open, with details in [status](doc/status.rst):
+
+- The layout of the repaired RTL: its run has built every stage through the
+  detailed route ([repair run](runs/repair_layout.rst)). The ECO and later
+  stages, its GDS and its sign-off are still to run, so the repairs are not in
+  a signed-off layout. Release 1.1 keeps the four faults that they mend
+  (Repairs after release 1.1, below).
 
 - The routed core register skew misses its target after five attempts: the
   balance through the clock gates ([tree](runs/clock_tree_balance.rst)), a
@@ -78,8 +90,7 @@ Open, with details in [status](doc/status.rst):
 - The setup margin at slow is thin against the specified 0.26 ns setup
   uncertainty and 5% OCV.
 - Signals use Metal2 to Metal5 only ([first route](runs/route_first.rst)),
-  fill lies in bands along two sides of the keep-out, and the kit's extra DRC
-  rules have not been run on the release GDS.
+  and the kit's extra DRC rules have not been run on the release GDS.
 - The lane loop retiming trial is not in the release, because its
   equivalence proof is undecided ([retiming](runs/lane_loop_retiming.rst)).
 - The memory BIST fault run sees `done` only as often as the TAP polls, four
@@ -87,6 +98,33 @@ Open, with details in [status](doc/status.rst):
   sample early, `SYNC_MIN` at 52 takes about 0.1% of noise-only units as
   bursts, scan shift is simulated without delays, and a redundant soft-bit
   gate is left in the RTL.
+
+## Repairs after release 1.1
+
+The RTL, constraints and flow on `main` mend four faults of release 1.1. Each
+has a test that fails on release 1.1's sources and passes on the repair:
+
+- A strobe is taken only while the status queue can keep the record of the
+  slot that it ends; otherwise it is ignored and counted in status word 2
+  (interface, Slots and strobes). Release 1.1 dropped the fifth ended slot's
+  record and framed every later status packet one slot late until `rst_n`.
+  Bench run `lead`.
+- At `LANES` = 3 the output unit's word queue has eight entries, so three
+  lanes keep one symbol every four cycles (4.36 before). The design at two
+  lanes is unchanged. Output unit bench at three lanes.
+- Capture no longer holds `sample_valid`, so the scan enable's change between
+  shift and capture is timed from its pad to all 10,574 scan enable pins, and
+  the tree stage's hold repair puts three delay cells before the enable gate.
+  `scripts/check_scan_enable.tcl` in `make check-floorplan` and `make
+  check-layout`.
+- Fill stays out of the keep-out: the Metal2 fill square is larger so the
+  density windows beside it meet the kit's minimum, and the finish stage
+  takes out the row-end fill cells whose NWell and implant reach 0.24 um into
+  it. `make check-keepout` on the final GDS.
+
+Users of release 1.1 should keep `MIN_SLOT` at or above 4,096 words, which
+avoids the lost record, and read the integration notes (Open items) for its
+scan enable and keep-out.
 
 ## Release 1.1
 
