@@ -274,8 +274,7 @@ started, so a write to it applies from the next slot on.
 The chip keeps the settings of two slots waiting for the front end and one
 more in a holding stage. When all three places are full, a taken strobe's slot
 reuses the settings of the slot in the holding stage. Status records are kept
-for four ended slots that have not left the chip, which is why a fifth strobe
-is ignored. Neither limit is reached with ``MIN_SLOT`` at or above a quarter of
+for four ended slots that have not left the chip. Neither limit is reached with ``MIN_SLOT`` at or above a quarter of
 a slot (4,096 words), because a slot drains in under 23,040 core cycles.
 
 Configuration registers
@@ -418,7 +417,9 @@ at least ``SYNC_MIN``).
 Status packet
 ~~~~~~~~~~~~~
 
-After the last soft-bit word of a slot, four status words leave in order:
+Every slot that a taken strobe ends gets one status packet, and the packets
+leave in slot order. After the last soft-bit word of a slot, four status words
+leave in order:
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ build() {
     done
     rm -rf "$objects"
     verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-TIMESCALEMOD \
-        -I"$rtl" --top-module "$top" -Mdir "$objects" \
+        -I"$rtl" -I"$root/tests/output" --top-module "$top" -Mdir "$objects" \
         "${sources[@]}" "$root/tests/output/kit_models.sv" "$root/tests/output/$top.sv" > "$objects.log" 2>&1
 }
 

@@ -179,7 +179,7 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command, run by CI, is `make ci`. It runs `signoff run
 signoff/lipari_demod.toml --only lock,design,bench,coverage,mutants`, the unit
 benches, the four-state reset simulation, the flow through global placement
-and chain stitching, the floorplan and chain check, the sign-off `size` check
+and chain stitching, the floorplan, chain and scan enable checks, the sign-off `size` check
 on the synthesized netlist and `signoff run --early` on the placed database.
 
 | Target | What it does |
