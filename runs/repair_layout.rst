@@ -99,7 +99,16 @@ present flow. CI rehearsals and the trials below ran beside it.
    * - detailed route
      - 14:51
      - 87 min
-     - 0 router markers; antenna rounds of 25, 2 and 0 nets
+     - 0 router markers; antenna rounds of 25, 2 and 0 nets; extracted setup
+       at slow -1.563 ns (93 endpoints, TNS -29.0 ns), as the ECO first read
+       it
+   * - post-route ECO
+     - 16:45
+     - 1 h 54 min
+     - two passes; setup at slow -0.981 ns on 56 endpoints (TNS -26.0 ns),
+       typical +0.717 ns, fast +0.951 ns; hold +0.046 ns (slow), +0.053 ns
+       (typical), +0.035 ns (fast); 27 slew, 25 capacitance and 5 fanout
+       items left for the touch-up and trim
 
 Scan enable on the routed database
 ----------------------------------
@@ -150,15 +159,49 @@ flattens every shape of the window.
      - 43.8%
      - nothing but straps (check passes)
 
+The kit's density deck (``run_drc.py --density_only``) fails on the second
+trial's GDS with ``M2Fil.h`` (the Metal2 window minimum) and passes on the
+fourth with no violation, in 29 and 27 minutes.
+
 The counted window is core beside the keep-out at 42.5% to 45.3%, the gap
 between core and pad row at 65.9% and the pad cells at 6.8%. Every other
 layer reads as before: Activ windows 25.2% at the lowest, GatPoly 17.1%
 global, Metal3 windows 27.9% at the lowest. The sign-off ``placement`` check
 passes on the finish step's database.
 
+Setup after the ECO
+-------------------
+
+Release 1.1's ECO left -0.009 ns on one endpoint, and the touch-up, trim and
+skew stages took it to +0.013 ns. This layout's ECO leaves -0.981 ns, which
+those stages are not built to recover. The worst paths run in lane 0's phase
+loop, from ``u_loop.factor_i[1]`` to ``u_loop.phase_error[0]`` to ``[4]``.
+Pass 2's own report (after repair, on placement estimates for the changed
+nets) reads -0.846 ns there, and 1.2 ns of that path's delay is a chain of 11
+``sg13g2_buf_1`` rebuffers with one load each (``rebuffer37017`` to
+``rebuffer37022``, ``rebuffer37034``, ``rebuffer37893`` and ``rebuffer37896``
+to ``rebuffer37898``):
+
+.. code-block:: text
+
+   0.273    6.757 ^ _105537_/X (sg13g2_xor2_1)
+   0.178    6.935 ^ rebuffer37898/X (sg13g2_buf_1)
+   ...
+   0.092    7.963 ^ rebuffer37017/X (sg13g2_buf_1)
+   0.112    8.076 ^ place25731/X (sg13g2_buf_1)
+   ...
+  -0.846   slack (VIOLATED)
+
+None of them is in the routed database before the ECO, so the ECO's first
+setup repair strung them. The tree stage takes such chains out after its own
+setup repair (``flow/repair.tcl``, 99 rebuffers in chains in this run), but
+the post-route repair does not. Taking the chains out after the ECO's setup
+repair, and repairing again without new buffers, is the next step. It
+changes the ECO stage, so the ECO and every later stage will run again.
+
 Not run
 -------
 
-The ECO and every later stage, the GDS of this run, the sign-off batch and
-the project's own scripts on the final database. The layout of the repaired
-RTL is therefore not signed off.
+The touch-up and every later stage, the GDS of this run, the sign-off batch
+and the project's own scripts on the final database. The layout of the
+repaired RTL is therefore not signed off.

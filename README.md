@@ -40,7 +40,7 @@ release 1.1's unless the row names the repair run
 | Utilization at global placement, before the clock tree | 53% +-1 | 53.82%. Routed 57.70% with the tree, repair, hold buffers and diodes (reported, not judged) | `make check-layout`, sign-off `placement` |
 | Core register skew at slow (specification, Clock trees) | 0.40 ns | **missed**, 0.700 ns routed and extracted, after five attempts (Status, below). 0.329 ns at the tree stage with placement estimates | `make clock-tree-report-routed`, `make clock-tree-report` |
 | Core aspect ratio, die | at most 1.2, die at most 10,145,254 um2 | 1.19. Core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
-| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | **missed** in release 1.1: 501.6 um square with no cell, but fill bands on Activ, GatPoly and Metal2 inside it along its west and south sides (their width and area were written only to that run's log, which is not kept). The repaired flow leaves it empty: on a GDS of the repair run's routed database only the straps are inside | `make check-keepout`, `make check-layout` |
+| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | **missed** in release 1.1: 501.6 um square with no cell, but fill bands on Activ, GatPoly and Metal2 inside it along its west and south sides (their width and area were written only to that run's log, which is not kept), and, with the same floorplan, the NWell and pSD of the fill cells that end the rows reach 0.24 um into its west side. The repaired flow leaves it empty: on a GDS of the repair run's routed database only the straps are inside, and the kit's density rules pass | `make check-keepout`, `make check-layout` |
 | Scan enable change between shift and capture | scan input budget, 16 ns in, setup and hold | **missed** in release 1.1: timed in no mode. The repaired capture constraints time it: +14.118 ns setup at slow and +0.216 ns hold at fast on the repair run's routed database | `make check-floorplan`, `make check-layout`, sign-off `slack` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
 | Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.914 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
@@ -73,10 +73,13 @@ sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
 Open, with details in [status](doc/status.rst):
 
 - The layout of the repaired RTL: its run has built every stage through the
-  detailed route ([repair run](runs/repair_layout.rst)). The ECO and later
-  stages, its GDS and its sign-off are still to run, so the repairs are not in
-  a signed-off layout. Release 1.1 keeps the four faults that they mend
-  (Repairs after release 1.1, below).
+  post-route ECO ([repair run](runs/repair_layout.rst)), which leaves setup
+  at slow at -0.981 ns. The worst paths are in lane 0's phase loop, through a
+  chain of 11 single-load rebuffers that the ECO's setup repair strung, and
+  the post-route repair does not take such chains out as the tree stage's
+  does. The later stages, the GDS and the sign-off are still to run, so the
+  repairs are not in a signed-off layout. Release 1.1 keeps the four faults
+  that they mend (Repairs after release 1.1, below).
 
 - The routed core register skew misses its target after five attempts: the
   balance through the clock gates ([tree](runs/clock_tree_balance.rst)), a
