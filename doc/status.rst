@@ -57,7 +57,7 @@ laid out again. That run has built every stage through the post-route ECO
 (``runs/repair_layout.rst``). Its scan enable is timed and met on the routed
 database, and a GDS streamed from that database with the repaired fill has
 only the top-metal straps inside the keep-out. The ECO leaves setup at slow at
--0.981 ns in lane 0's phase loop, where its setup repair strung a chain of 11
+-0.970 ns in lane 0's phase loop, where its setup repair strung a chain of 11
 single-load rebuffers that the post-route repair does not take out. The later
 stages, the final GDS, the sign-off and the project's own scripts are still
 to run, and ``signoff/pending`` keeps the scan enable and keep-out rows until

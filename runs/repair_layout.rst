@@ -103,12 +103,13 @@ present flow. CI rehearsals and the trials below ran beside it.
        at slow -1.563 ns (93 endpoints, TNS -29.0 ns), as the ECO first read
        it
    * - post-route ECO
-     - 16:45
-     - 1 h 54 min
-     - two passes; setup at slow -0.981 ns on 56 endpoints (TNS -26.0 ns),
-       typical +0.717 ns, fast +0.951 ns; hold +0.046 ns (slow), +0.053 ns
-       (typical), +0.035 ns (fast); 27 slew, 25 capacitance and 5 fanout
-       items left for the touch-up and trim
+     - 17:31
+     - 2 h 40 min
+     - two passes, then antenna rounds of 89, 6 and 1 nets; setup at slow
+       -0.970 ns on 57 endpoints (TNS -25.6 ns), typical +0.717 ns, fast
+       +0.951 ns; hold +0.046 ns (slow), +0.055 ns (typical), +0.036 ns
+       (fast); 31 slew, 29 capacitance and 20 fanout items left for the
+       touch-up and trim
 
 Scan enable on the routed database
 ----------------------------------
@@ -173,7 +174,7 @@ Setup after the ECO
 -------------------
 
 Release 1.1's ECO left -0.009 ns on one endpoint, and the touch-up, trim and
-skew stages took it to +0.013 ns. This layout's ECO leaves -0.981 ns, which
+skew stages took it to +0.013 ns. This layout's ECO leaves -0.970 ns, which
 those stages are not built to recover. The worst paths run in lane 0's phase
 loop, from ``u_loop.factor_i[1]`` to ``u_loop.phase_error[0]`` to ``[4]``.
 Pass 2's own report (after repair, on placement estimates for the changed
@@ -193,7 +194,8 @@ to ``rebuffer37898``):
   -0.846   slack (VIOLATED)
 
 None of them is in the routed database before the ECO, so the ECO's first
-setup repair strung them. The tree stage takes such chains out after its own
+setup repair strung them. The path was not reported again on the final ECO
+database, whose extraction the touch-up had begun to overwrite. The tree stage takes such chains out after its own
 setup repair (``flow/repair.tcl``, 99 rebuffers in chains in this run), but
 the post-route repair does not. Taking the chains out after the ECO's setup
 repair, and repairing again without new buffers, is the next step. It
@@ -202,6 +204,6 @@ changes the ECO stage, so the ECO and every later stage will run again.
 Not run
 -------
 
-The touch-up and every later stage, the GDS of this run, the sign-off batch
+The touch-up (started at 17:31 and stopped with the session) and every later stage, the GDS of this run, the sign-off batch
 and the project's own scripts on the final database. The layout of the
 repaired RTL is therefore not signed off.

@@ -74,7 +74,7 @@ Open, with details in [status](doc/status.rst):
 
 - The layout of the repaired RTL: its run has built every stage through the
   post-route ECO ([repair run](runs/repair_layout.rst)), which leaves setup
-  at slow at -0.981 ns. The worst paths are in lane 0's phase loop, through a
+  at slow at -0.970 ns. The worst paths are in lane 0's phase loop, through a
   chain of 11 single-load rebuffers that the ECO's setup repair strung, and
   the post-route repair does not take such chains out as the tree stage's
   does. The later stages, the GDS and the sign-off are still to run, so the
