@@ -54,7 +54,7 @@ CTS_KEY := $(call key,flow/settings_route.tcl flow/cts.tcl flow/repair.tcl,$(STI
 GROUTE_KEY := $(call key,flow/groute.tcl,$(CTS_KEY))
 DROUTE_KEY := $(call key,flow/droute.tcl,$(GROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl flow/post_route.tcl,$(DROUTE_KEY))
-TOUCHUP_KEY := $(call key,flow/touchup.tcl flow/eco.tcl flow/post_route.tcl,$(ECO_KEY))
+TOUCHUP_KEY := $(call key,flow/touchup.tcl flow/unchain.tcl flow/eco.tcl flow/post_route.tcl,$(ECO_KEY))
 TRIM_KEY := $(call key,flow/trim.tcl flow/post_route.tcl,$(TOUCHUP_KEY))
 TRIM2_KEY := $(call key,flow/trim.tcl flow/trim_names.tcl flow/post_route.tcl,$(TRIM_KEY) second pass)
 SKEW_KEY := $(call key,flow/useful_skew.tcl flow/trim.tcl flow/post_route.tcl,$(TRIM2_KEY))
@@ -190,11 +190,13 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/droute.$(DROUTE_KEY) $(call missing,$(FLOW_B
 # Post-route touch-up on the ECO's database (flow/touchup.tcl): the clock roots split to the fanout limit, SRAM
 # inputs buffered beside the pin and standard-cell nets buffered beside the driver where they are over 90% of
 # their slew limit, and data nets split where antenna diodes take them over the fanout limit; then the ECO's
-# repair step for setup at slow in func, its hold step in every mode and corner, routing, antennas and the
-# reports. Setup is repaired in func alone: the paths left near the limit are the lane FIR's
+# repair step for setup at slow in func, with the rebuffer chains taken out before and after it and the paths
+# repaired again without buffers (flow/unchain.tcl), its hold step in every mode and corner, routing, antennas
+# and the reports. Setup is repaired in func alone: the paths left near the limit are the lane FIR's
 # and the bank collars', which func and mbist share, and a round in mbist found nothing failing, repaired inside
 # the margin and lost 0.157 ns when legalization moved its new buffers (runs/post_route_touchup.rst).
 TOUCHUP_STEP = INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/eco.tcl
+UNCHAIN_STEP = INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/unchain.tcl
 $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW_BUILD)/9_touchup.odb)
 	cp $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_touchup.odb
 	pids=; \
@@ -203,7 +205,9 @@ $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW
 	done; \
 	$(WAIT_ALL)
 	MODE=func CORNER=slow INPUT_ODB=9_touchup.odb OUTPUT_ODB=9_touchup.odb $(OPENROAD_ROUTE) flow/touchup.tcl 2>&1 | tee $(LOGS)/9_touchup.log
+	$(UNCHAIN_STEP) 2>&1 | tee $(LOGS)/9_touchup_unchain_1.log
 	MODE=func CHECK=max CORNER=slow ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_setup_func.log
+	$(UNCHAIN_STEP) 2>&1 | tee $(LOGS)/9_touchup_unchain_2.log
 	for mode in func shift capture; do \
 	    for corner in slow typ fast; do \
 	        MODE=$$mode CHECK=min CORNER=$$corner ECO_STEP=repair $(TOUCHUP_STEP) 2>&1 | tee $(LOGS)/9_touchup_hold_$${mode}_$$corner.log || exit 1; \
