@@ -55,10 +55,10 @@ GROUTE_KEY := $(call key,flow/groute.tcl,$(CTS_KEY))
 DROUTE_KEY := $(call key,flow/droute.tcl,$(GROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl flow/post_route.tcl,$(DROUTE_KEY))
 TOUCHUP_KEY := $(call key,flow/touchup.tcl flow/unchain.tcl flow/eco.tcl flow/post_route.tcl,$(ECO_KEY))
-TRIM_KEY := $(call key,flow/trim.tcl flow/post_route.tcl,$(TOUCHUP_KEY))
+SKEW_KEY := $(call key,flow/useful_skew.tcl flow/post_route.tcl,$(TOUCHUP_KEY))
+TRIM_KEY := $(call key,flow/trim.tcl flow/post_route.tcl,$(SKEW_KEY))
 TRIM2_KEY := $(call key,flow/trim.tcl flow/trim_names.tcl flow/post_route.tcl,$(TRIM_KEY) second pass)
-SKEW_KEY := $(call key,flow/useful_skew.tcl flow/trim.tcl flow/post_route.tcl,$(TRIM2_KEY))
-ANTENNA_KEY := $(call key,flow/antenna.tcl flow/eco.tcl flow/post_route.tcl,$(SKEW_KEY))
+ANTENNA_KEY := $(call key,flow/antenna.tcl flow/eco.tcl flow/post_route.tcl,$(TRIM2_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,$(ANTENNA_KEY))
 GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
@@ -224,7 +224,17 @@ $(STAMPS)/touchup.$(TOUCHUP_KEY): $(STAMPS)/eco.$(ECO_KEY) $(call missing,$(FLOW
 	$(WAIT_ALL)
 	rm -f $(STAMPS)/touchup.* && touch $@
 
-# Trim on the touch-up's routed database (flow/trim.tcl): gates on the paths under 0.08 ns of slack sized with
+# Deliberate skew set by name on the touch-up's routed database (flow/useful_skew.tcl, each entry with its
+# reason), then the ECO's routing, antenna and report steps. It comes ahead of the trim, so that the trim sizes
+# the paths that the delayed leaves leave short on the routes of the skew stage's edits.
+$(STAMPS)/skew.$(SKEW_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FLOW_BUILD)/9_skew.odb)
+	cp $(FLOW_BUILD)/9_touchup.odb $(FLOW_BUILD)/9_skew.odb
+	ECO_STEP=extract MODE=func CORNER=slow INPUT_ODB=9_skew.odb OUTPUT_ODB=9_skew.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_skew_extract_slow.log
+	MODE=func INPUT_ODB=9_skew.odb OUTPUT_ODB=9_skew.odb $(OPENROAD) flow/useful_skew.tcl 2>&1 | tee $(LOGS)/9_skew.log
+	$(call eco_route,9_skew.odb,9_skew)
+	rm -f $(STAMPS)/skew.* && touch $@
+
+# Trim on the skew stage's routed database (flow/trim.tcl): gates on the paths under 0.08 ns of slack sized with
 # the extracted wires, in func and then mbist, SRAM inputs over 85% of their slew limit buffered at the pin and
 # standard-cell nets over 90% of theirs, constant nets included, buffered beside the driver; then the ECO's
 # routing, antenna and report steps. Only the nets whose pins changed are rerouted (143 in the first pass of
@@ -258,33 +268,24 @@ define eco_route
 	$(WAIT_ALL)
 endef
 
-$(STAMPS)/trim.$(TRIM_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FLOW_BUILD)/9_trim.odb)
-	$(call trim_pass,9_touchup.odb,9_trim.odb,9_trim)
+$(STAMPS)/trim.$(TRIM_KEY): $(STAMPS)/skew.$(SKEW_KEY) $(call missing,$(FLOW_BUILD)/9_trim.odb)
+	$(call trim_pass,9_skew.odb,9_trim.odb,9_trim)
 	rm -f $(STAMPS)/trim.* && touch $@
 
 $(STAMPS)/trim2.$(TRIM2_KEY): $(STAMPS)/trim.$(TRIM_KEY) $(call missing,$(FLOW_BUILD)/9_trim2.odb)
 	$(call trim_pass,9_trim.odb,9_trim2.odb,9_trim2,INPUT_ODB=9_trim2.odb OUTPUT_ODB=9_trim2.odb $(OPENROAD) flow/trim_names.tcl 2>&1 | tee $(LOGS)/9_trim2_names.log)
 	rm -f $(STAMPS)/trim2.* && touch $@
 
-# Deliberate skew set by name on the trim's routed database (flow/useful_skew.tcl, each entry with its reason),
-# then the ECO's routing, antenna and report steps
-$(STAMPS)/skew.$(SKEW_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(FLOW_BUILD)/9_skew.odb)
-	cp $(FLOW_BUILD)/9_trim2.odb $(FLOW_BUILD)/9_skew.odb
-	ECO_STEP=extract MODE=func CORNER=slow INPUT_ODB=9_skew.odb OUTPUT_ODB=9_skew.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_skew_extract_slow.log
-	MODE=func INPUT_ODB=9_skew.odb OUTPUT_ODB=9_skew.odb $(OPENROAD) flow/useful_skew.tcl 2>&1 | tee $(LOGS)/9_skew.log
-	$(call eco_route,9_skew.odb,9_skew)
-	rm -f $(STAMPS)/skew.* && touch $@
-
 ANTENNA_ECO = INPUT_ODB=9_antenna.odb OUTPUT_ODB=9_antenna.odb $(OPENROAD_ROUTE) flow/eco.tcl
-# Antenna protection at the collecting layer (flow/antenna.tcl) on the skew stage's routed database: each SRAM input
+# Antenna protection at the collecting layer (flow/antenna.tcl) on the second trim pass's routed database: each SRAM input
 # whose diode or driver joins above Metal2 gets its diode in the rows under its pin, and each standard-cell gate
 # traced near the ratio gets one beside it. The diodes' nets are routed and extracted, the slew and capacitance
 # that the diodes add are repaired with the trim's edits, and hold is repaired as in the ECO with only the changed
 # pins' nets rerouted, since the SRAM inputs' new routes are shorter. A gate that
 # still breaks the rule on its routed wires gets a second diode under the wire it collects, and the ECO's
 # routing, antenna and report steps and a trace of the result follow, which fails where the rule does not hold.
-$(STAMPS)/antenna.$(ANTENNA_KEY): $(STAMPS)/skew.$(SKEW_KEY) $(call missing,$(FLOW_BUILD)/9_antenna.odb)
-	ANTENNA_STEP=place ANTENNA_REPORT=9_antenna_trace_before.rpt INPUT_ODB=9_skew.odb OUTPUT_ODB=9_antenna.odb $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/9_antenna_place.log
+$(STAMPS)/antenna.$(ANTENNA_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(FLOW_BUILD)/9_antenna.odb)
+	ANTENNA_STEP=place ANTENNA_REPORT=9_antenna_trace_before.rpt INPUT_ODB=9_trim2.odb OUTPUT_ODB=9_antenna.odb $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/9_antenna_place.log
 	ECO_STEP=route MODE=func CORNER=slow $(ANTENNA_ECO) 2>&1 | tee $(LOGS)/9_antenna_route_first.log
 	pids=; \
 	for corner in slow typ fast; do \
