@@ -194,12 +194,118 @@ to ``rebuffer37898``):
   -0.846   slack (VIOLATED)
 
 None of them is in the routed database before the ECO, so the ECO's first
-setup repair strung them. The path was not reported again on the final ECO
-database, whose extraction the touch-up had begun to overwrite. The tree stage takes such chains out after its own
+setup repair strung them. The tree stage takes such chains out after its own
 setup repair (``flow/repair.tcl``, 99 rebuffers in chains in this run), but
-the post-route repair does not. Taking the chains out after the ECO's setup
-repair, and repairing again without new buffers, is the next step. It
-changes the ECO stage, so the ECO and every later stage will run again.
+the post-route repair did not.
+
+Chain removal in the touch-up
+-----------------------------
+
+Taking the chains out in the ECO stage would have rerun its 2 h 40 min, so
+the touch-up takes them out (``flow/unchain.tcl``, from ``a4a7a36``): once
+after its database edits and again after its own setup repair, each time
+followed by a setup repair without new buffers. A trial of the same steps on
+the ECO's database gave -0.317 ns on 5 endpoints. The stage's sessions at slow
+in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - TNS
+     - Endpoints failing
+   * - touch-up edits done (clock split, 34 SRAM inputs, 23 detours, 52
+       fanout groups)
+     - -0.971 ns
+     - -25.414 ns
+     - 52
+   * - 399 chained rebuffers removed (up to 27 in series)
+     - -0.523 ns
+     - -4.160 ns
+     - 25
+   * - sized without new buffers (10 cells)
+     - -0.385 ns
+     - -1.536 ns
+     - 16
+   * - the touch-up's setup repair (49 buffers)
+     - -0.349 ns
+     - -1.467 ns
+     - 7
+   * - 34 new chained rebuffers removed, then sized
+     - -0.409 ns
+     - -0.720 ns
+     - 4
+   * - after hold repair (30 buffers at fast in func), routing and antenna
+       rounds of 46, 2 and 0 nets, extracted
+     - -0.407 ns
+     - -1.313 ns
+     - 16
+
+The second removal lost 0.06 ns on the worst endpoint and halved the TNS.
+Routing moved the near misses back under zero. At the end of the touch-up
+(19:49, 83 min) setup is -0.407 ns at slow, +0.717 ns at typical and
++0.951 ns at fast; hold +0.046 ns at slow, +0.051 ns at typical and +0.037 ns
+at fast; 26 slew, 25 capacitance and 4 fanout items at slow for the trim.
+
+Skew stage
+----------
+
+The misses left are in lane 0's phase loop (``raw_i[14]`` at -0.407 ns,
+``error_i[11]`` at -0.238 ns, ``phase_error[0]`` to ``[11]`` at -0.020 to
+-0.056 ns), in the bank collars' write address counters (bank 2 at
+-0.220 ns) and in lane 0's FIR (-0.018 ns). Each path runs 8 to 8.4 ns of
+gates that the repairs have sized. Launch and capture share a clock path of
+about 4 ns, and the 5% OCV on it (0.4 ns) costs more than the skew between
+the two registers. A probe of every leaf clock net that a failing endpoint
+sits on (``9_touchup.odb`` with its extraction at slow) read each load's
+setup and hold on both sides. Seven leaves have room: their registers launch
+paths with 0.297 ns of setup or more, and their inputs have 0.225 ns of hold
+or more at slow.
+
+The skew stage (``flow/useful_skew.tcl``, from ``8cdbeb9``) now delays those
+seven leaves with a delay cell or a buffer at the leaf driver's input, each
+entry with its reason. In a first trial the delay cell drove the leaf's loads
+itself, and its output slew reached 0.19 to 0.26 ns at slow; at the driver's
+input the leaf keeps its buffer's slew. The stage comes ahead of the trim, so
+that the trim sizes what is left on the routes of the skew stage's edits.
+Release 1.1's named buffer swap (``08764af``) belonged to that layout's FIR
+leaf and is not in this one.
+
+.. code-block:: text
+
+   ECO useful skew before: setup WNS -0.407 ns, TNS -1.313 ns, 16 endpoints failing
+   Useful skew: clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13, ... (sg13g2_dlygate4sd2_1), 6 clock pins from 3.995 to 4.396 ns
+   Useful skew: clknet_1_1__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part12, ... (sg13g2_buf_1), 6 clock pins from 4.124 to 4.331 ns
+   Useful skew: clknet_leaf_58_core_clk_core_regs, ... (sg13g2_dlygate4sd1_1), 8 clock pins from 4.133 to 4.276 ns
+   Useful skew: clknet_leaf_56_core_clk_core_regs, ... (sg13g2_dlygate4sd1_1), 8 clock pins from 4.029 to 4.262 ns
+   ... three leaves of pipeline_clk_part16 (sg13g2_buf_1), from 3.997 to 4.006 ns to 4.204 to 4.215 ns
+   ECO useful skew after: setup WNS -0.043 ns, TNS -0.144 ns, 5 endpoints failing
+   ECO useful skew after: hold WNS -0.005 ns, TNS -0.005 ns, 1 endpoints failing
+
+The hold miss is the scan input of ``raw_i[11]``, whose chain neighbour is
+not delayed; the antenna stage repairs hold in every mode and corner.
+
+The stage rerouted 11 nets (16 min of detailed routing, no antenna in
+violation) and ended at 20:23, 22 min after it began. Extracted at the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (func)
+     - Hold WNS (func)
+   * - slow
+     - -0.046 ns, 4 endpoints (TNS -0.123 ns); the same in mbist
+     - -0.001 ns, 1 endpoint
+   * - typical
+     - +0.717 ns
+     - -0.040 ns, 2 endpoints
+   * - fast
+     - +0.951 ns
+     - -0.071 ns, 3 endpoints
+
+The hold misses are left to the antenna stage's hold repair.
 
 Not run
 -------

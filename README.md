@@ -191,12 +191,12 @@ on the synthesized netlist and `signoff run --early` on the placed database.
 | `make bench` | runs the top-level bench locally (`tb/run.sh`) |
 | `make units` | runs the unit benches under `tests/` |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `trim`, `trim2`, `skew`, `antenna`, `finish` | the physical flow, one database per stage in `build/flow/` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `skew`, `trim`, `trim2`, `antenna`, `finish` | the physical flow, one database per stage in `build/flow/` |
 | `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`). In this and the later post-route stages, the steps that only read the database (the extraction at each corner, the reports) run side by side, each into its own log |
-| `make touchup` | the post-route touch-up after the ECO's antenna rounds (`build/flow/9_touchup.odb`) |
-| `make trim`, `make trim2` | the two passes of the post-route trim: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
-| `make skew` | clock skew set by name on the trim's routed database, each entry with its reason (`flow/useful_skew.tcl`), then routing, antennas and reports (`build/flow/9_skew.odb`) |
-| `make antenna` | the post-route antenna stage after the skew stage: diodes joined at or below the metal that collects the antenna area, the slew, capacitance and hold repairs they need, and a trace of the result (`build/flow/9_antenna.odb`, `9_antenna_trace.rpt`) |
+| `make touchup` | the post-route touch-up after the ECO's antenna rounds, with the setup repair's rebuffer chains taken out before and after its own setup repair (`flow/unchain.tcl`) (`build/flow/9_touchup.odb`) |
+| `make skew` | clock leaves delayed by name on the touch-up's routed database, each entry with its reason (`flow/useful_skew.tcl`), then routing, antennas and reports (`build/flow/9_skew.odb`) |
+| `make trim`, `make trim2` | the two passes of the post-route trim after the skew stage: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
+| `make antenna` | the post-route antenna stage after the second trim pass: diodes joined at or below the metal that collects the antenna area, the slew, capacitance and hold repairs they need, and a trace of the result (`build/flow/9_antenna.odb`, `9_antenna_trace.rpt`) |
 | `make strict-antenna` | the strict antenna reading of the final GDS (`scripts/strict_antenna.py`), the kit's antenna deck without credit for diffusion joined above the layer judged. It fails on any marker |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
