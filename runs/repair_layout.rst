@@ -263,31 +263,42 @@ setup and hold on both sides. Seven leaves have room: their registers launch
 paths with 0.297 ns of setup or more, and their inputs have 0.225 ns of hold
 or more at slow.
 
-The skew stage (``flow/useful_skew.tcl``, from ``8cdbeb9``) now delays those
-seven leaves with a delay cell or a buffer at the leaf driver's input, each
-entry with its reason. In a first trial the delay cell drove the leaf's loads
-itself, and its output slew reached 0.19 to 0.26 ns at slow; at the driver's
-input the leaf keeps its buffer's slew. The stage comes ahead of the trim, so
-that the trim sizes what is left on the routes of the skew stage's edits.
-Release 1.1's named buffer swap (``08764af``) belonged to that layout's FIR
-leaf and is not in this one.
+The skew stage (``flow/useful_skew.tcl``) delays such leaves with a delay
+cell or a buffer at the leaf driver's input, each entry with its reason. In a
+first trial the delay cell drove the leaf's loads itself, and its output slew
+reached 0.19 to 0.26 ns at slow; at the driver's input the leaf keeps its
+buffer's slew. The stage comes ahead of the trim, so that the trim sizes what
+is left on the routes of the skew stage's edits. Release 1.1's named buffer
+swap (``08764af``) belonged to that layout's FIR leaf and is not in this one.
+
+The first set (``8cdbeb9``) delayed seven leaves, and gave -0.043 ns on 5
+endpoints in its trial and -0.046 ns on 4 once routed (20:23, 22 min, 11 nets
+rerouted). The first trim pass on it sized 13 cells and gained 0.006 ns, so
+the run was stopped in that pass. The second set (``1bf6fb2``) puts 13 cells
+on ten leaves: a second cell on the two leaves whose endpoints were still
+short, a delay cell in place of a buffer on ``error_i[11]``'s leaf (the bound
+there had been the hold of ``raw_i``'s and ``error_i``'s scan inputs, which
+a hold buffer on the scan path mends), and a buffer on four more leaves of
+the phase loop and the FIR. Its trial on the touch-up's database:
 
 .. code-block:: text
 
    ECO useful skew before: setup WNS -0.407 ns, TNS -1.313 ns, 16 endpoints failing
-   Useful skew: clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13, ... (sg13g2_dlygate4sd2_1), 6 clock pins from 3.995 to 4.396 ns
-   Useful skew: clknet_1_1__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part12, ... (sg13g2_buf_1), 6 clock pins from 4.124 to 4.331 ns
-   Useful skew: clknet_leaf_58_core_clk_core_regs, ... (sg13g2_dlygate4sd1_1), 8 clock pins from 4.133 to 4.276 ns
-   Useful skew: clknet_leaf_56_core_clk_core_regs, ... (sg13g2_dlygate4sd1_1), 8 clock pins from 4.029 to 4.262 ns
-   ... three leaves of pipeline_clk_part16 (sg13g2_buf_1), from 3.997 to 4.006 ns to 4.204 to 4.215 ns
-   ECO useful skew after: setup WNS -0.043 ns, TNS -0.144 ns, 5 endpoints failing
-   ECO useful skew after: hold WNS -0.005 ns, TNS -0.005 ns, 1 endpoints failing
+   Useful skew: clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13 behind skew_delay_0 (sg13g2_dlygate4sd2_1), 6 clock pins from 3.995 to 4.396 ns
+   Useful skew: clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13 behind skew_delay_1 (sg13g2_buf_1), 6 clock pins from 4.396 to 4.491 ns
+   Useful skew: clknet_1_1__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part12 behind skew_delay_2 (sg13g2_dlygate4sd1_1), 6 clock pins from 4.124 to 4.442 ns
+   Useful skew: clknet_leaf_58_core_clk_core_regs behind skew_delay_3 (sg13g2_dlygate4sd1_1), 8 clock pins from 4.133 to 4.276 ns
+   Useful skew: clknet_leaf_58_core_clk_core_regs behind skew_delay_4 (sg13g2_buf_1), 8 clock pins from 4.276 to 4.367 ns
+   Useful skew: clknet_leaf_56_core_clk_core_regs behind skew_delay_5 (sg13g2_dlygate4sd1_1), 8 clock pins from 4.029 to 4.262 ns
+   ... three leaves of pipeline_clk_part16, one of pipeline_clk_part13 and three of pipeline_clk_part10 (sg13g2_buf_1), 0.200 to 0.209 ns each
+   ECO useful skew after: setup WNS 0.025 ns, TNS 0.000 ns, 0 endpoints failing
+   ECO useful skew after: hold WNS -0.096 ns, TNS -0.096 ns, 1 endpoints failing
 
 The hold miss is the scan input of ``raw_i[11]``, whose chain neighbour is
 not delayed; the antenna stage repairs hold in every mode and corner.
 
-The stage rerouted 11 nets (16 min of detailed routing, no antenna in
-violation) and ended at 20:23, 22 min after it began. Extracted at the end:
+The stage with the second set rerouted 18 nets, found no antenna in
+violation and ended at 21:08, 23 min after it began. Extracted at the end:
 
 .. list-table::
    :header-rows: 1
@@ -296,20 +307,87 @@ violation) and ended at 20:23, 22 min after it began. Extracted at the end:
      - Setup WNS (func)
      - Hold WNS (func)
    * - slow
-     - -0.046 ns, 4 endpoints (TNS -0.123 ns); the same in mbist
-     - -0.001 ns, 1 endpoint
+     - +0.028 ns; the same in mbist
+     - -0.095 ns, 1 endpoint
    * - typical
      - +0.717 ns
-     - -0.040 ns, 2 endpoints
+     - -0.099 ns, 2 endpoints
    * - fast
      - +0.951 ns
-     - -0.071 ns, 3 endpoints
+     - -0.110 ns, 4 endpoints
 
 The hold misses are left to the antenna stage's hold repair.
+
+Trim after the second set
+-------------------------
+
+The trim's first pass on the skew stage's database sized 11 cells in func
+(setup at slow from +0.028 to +0.038 ns on placement estimates for the
+changed nets) and 4 in mbist (+0.051 ns), and buffered the slew and
+capacitance items: 15 cells resized and 23 buffers added, +0.047 ns at slow
+on estimates. It rerouted 85 nets, and its first antenna round found one net.
+The run's build folder was lost in that round, so the pass's extracted
+figures were never read.
+
+Second run
+----------
+
+The run was made again from synthesis at ``1bf6fb2`` in a new clone under
+``/var/cache``, in the same way (tree, routing and post-route stages on 8
+threads, the others on 4), from 22:04 UTC on 2026-12-26 to 2026-12-27 on a
+faster machine. With the thread counts pinned, every stage gave the first
+run's figures, so the skew stage's entries, which name nets and cells of the
+first run's touch-up database, hold for this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Figures, against the first run
+   * - synthesis
+     - 22:06
+     - 113,436 cells, the same
+   * - floorplan, scan replacement, power grid
+     - 22:06
+     -
+   * - placement and mode checks
+     - 22:15
+     -
+   * - scan stitching
+     - 22:16
+     - 16 chains of 633 to 634 flops, 2 lockup latches, the same
+   * - clock trees, setup and hold repair
+     - 22:24
+     - setup at slow -0.229 ns after repair, 99 rebuffers in chains taken
+       out; hold buffers 13 (func), 157 (shift), 20 (capture); the same
+   * - global route with repair and antennas
+     - 22:39
+     -
+   * - detailed route
+     - 23:37
+     - extracted setup at slow -1.563 ns (93 endpoints, TNS -29.038 ns) as
+       the ECO first read it, the same
+   * - post-route ECO
+     - 01:38
+     - setup at slow -0.970 ns on 57 endpoints (TNS -25.645 ns), typical
+       +0.717 ns, fast +0.951 ns; hold +0.046 ns (slow), +0.055 ns
+       (typical), +0.036 ns (fast); antenna rounds of 89, 6 and 1 nets; the
+       same
+   * - touch-up
+     - 02:47
+     - 399 and 34 chained rebuffers removed, setup at slow -0.407 ns on 16
+       endpoints (TNS -1.313 ns), hold +0.046 ns (slow) and +0.037 ns
+       (fast), 26 slew, 25 capacitance and 4 fanout items at slow; the same
+   * - skew stage (second set)
+     - 03:09
+     - setup at slow +0.028 ns in func and mbist, typical +0.717 ns, fast
+       +0.951 ns; hold -0.095 ns (slow, 1 endpoint), -0.099 ns (typical, 2),
+       -0.110 ns (fast, 4); 0 router markers; the same
 
 Not run
 -------
 
-The touch-up (started at 17:31 and stopped with the session) and every later stage, the GDS of this run, the sign-off batch
-and the project's own scripts on the final database. The layout of the
-repaired RTL is therefore not signed off.
+The later stages of the second run, the GDS, the sign-off batch and the
+project's own scripts on the final database. The layout of the repaired RTL
+is therefore not signed off.

@@ -37,3 +37,5 @@ antenna_trial_4,antenna stage on the clean rebuild's skew-stage database (bf0b0d
 release_1_1,make signoff from a clean checkout (f829a21 through the skew stage and 10f5770 from the antenna stage; release 1.1),82585,1392283,2508.48 x 2109.24,5.291,57.70,,+0.013,+0.013,0.000,+0.047,0,release_1_1.rst
 repair_layout_route,detailed route of the repaired RTL (5b4ebd8; func at slow as the ECO first read it),81224,1375938,2508.48 x 2109.24,5.291,57.39,,-1.563,,,,0 (router),repair_layout.rst
 repair_layout_eco,post-route ECO of the repaired RTL (5b4ebd8; func at slow and fast),,,2508.48 x 2109.24,5.291,,,-0.970,,,+0.036,0 (router),repair_layout.rst
+repair_layout_touchup,post-route touch-up of the repaired RTL (1bf6fb2; func at slow and fast),,,2508.48 x 2109.24,5.291,,,-0.407,-0.407,-1.313,+0.037,0 (router),repair_layout.rst
+repair_layout_skew,skew stage of the repaired RTL (1bf6fb2; func at slow and fast),,,2508.48 x 2109.24,5.291,,,+0.028,+0.028,0.000,-0.110,0 (router),repair_layout.rst

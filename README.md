@@ -72,14 +72,16 @@ sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
 
 Open, with details in [status](doc/status.rst):
 
-- The layout of the repaired RTL: its run has built every stage through the
-  post-route ECO ([repair run](runs/repair_layout.rst)), which leaves setup
-  at slow at -0.970 ns. The worst paths are in lane 0's phase loop, through a
-  chain of 11 single-load rebuffers that the ECO's setup repair strung, and
-  the post-route repair does not take such chains out as the tree stage's
-  does. The later stages, the GDS and the sign-off are still to run, so the
-  repairs are not in a signed-off layout. Release 1.1 keeps the four faults
-  that they mend (Repairs after release 1.1, below).
+- The layout of the repaired RTL ([repair run](runs/repair_layout.rst)).
+  The touch-up takes out the rebuffer chains that the ECO's setup repair
+  strings (399 in this layout) and the skew stage delays ten clock leaves,
+  which take setup at slow from -0.970 ns after the ECO to +0.028 ns. The
+  run's build folder was lost during the trim, and a second run from
+  synthesis at `1bf6fb2`, which gives the first run's figures stage by
+  stage, has built every stage through the skew stage. The later stages, the
+  GDS, the sign-off and the project's own scripts on the final database are
+  still to run, so the repairs are not in a signed-off layout. Release 1.1
+  keeps the four faults that they mend (Repairs after release 1.1, below).
 
 - The routed core register skew misses its target after five attempts: the
   balance through the clock gates ([tree](runs/clock_tree_balance.rst)), a
