@@ -384,10 +384,17 @@ first run's touch-up database, hold for this one.
      - setup at slow +0.028 ns in func and mbist, typical +0.717 ns, fast
        +0.951 ns; hold -0.095 ns (slow, 1 endpoint), -0.099 ns (typical, 2),
        -0.110 ns (fast, 4); 0 router markers; the same
+   * - trim, first pass
+     - stopped
+     - sizing and edits as in the first run: 11 cells in func and 4 in
+       mbist, 15 resized and 23 buffers added, 85 nets to reroute, +0.047 ns
+       at slow on estimates; stopped at 03:30 in its detailed route
 
 Not run
 -------
 
-The later stages of the second run, the GDS, the sign-off batch and the
-project's own scripts on the final database. The layout of the repaired RTL
-is therefore not signed off.
+The routing and antenna rounds of the trim's first pass, its second pass, the
+antenna stage, the finish stage and the GDS of this layout, the sign-off
+batch and the project's own scripts on the final database. The layout of the
+repaired RTL is therefore not signed off. The second run's databases through
+the skew stage are kept in its build folder.
