@@ -136,7 +136,10 @@ module slot_control
         end
     end
 
-    // Records that wait behind the oldest one share its settings, because only one set is kept
+    // The holding stage keeps the settings of the oldest record not yet in the queue. The
+    // front end, the three queue entries and the holding stage give five places, one for each
+    // slot that can be unfinished in the front end: the four ended slots that the status queue
+    // allows and the slot in progress. A record therefore never waits behind another one.
     logic owed_clk;
 
     clock_gate u_owed_gate (
@@ -160,7 +163,7 @@ module slot_control
 
     fifo_sync #(
         .WIDTH ($bits(slot_config_t)),
-        .DEPTH (2)
+        .DEPTH (3)
     ) u_slot_queue (
         .clk         (clk),
         .rst_n       (rst_n),
