@@ -271,11 +271,15 @@ the slot that it starts. Samples after the 1,024th of a tag in one slot are
 dropped and counted. ``MIN_SLOT`` counts from the value in force when the slot
 started, so a write to it applies from the next slot on.
 
-The chip keeps the settings of two slots waiting for the front end and one
-more in a holding stage. When all three places are full, a taken strobe's slot
-reuses the settings of the slot in the holding stage. Status records are kept
-for four ended slots that have not left the chip. Neither limit is reached with ``MIN_SLOT`` at or above a quarter of
-a slot (4,096 words), because a slot drains in under 23,040 core cycles.
+The chip keeps the settings of five slots that the front end has not
+finished: the one in the front end, three waiting for it and one in a holding
+stage. A slot's status words leave only after the front end has finished it,
+so at most five slots are unfinished there, the four ended slots that may wait
+to leave the chip and the slot in progress, and every slot is demodulated with
+the settings that its strobe promoted. Status records are kept for four ended
+slots that have not left the chip. That limit is not reached with ``MIN_SLOT``
+at or above a quarter of a slot (4,096 words), because a slot drains in under
+23,040 core cycles.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -143,7 +143,9 @@ Writer to front end
 ~~~~~~~~~~~~~~~~~~~
 
 The writer offers one ``slot_config_t`` per taken strobe on a queue of depth
-two. It also shows ``fill_slot`` (the number of the slot being written) and
+three, behind a holding stage for a record that finds the queue full, so with
+the record in the front end it keeps one for each of the five slots that the
+status records let be unfinished there. It also shows ``fill_slot`` (the number of the slot being written) and
 ``fill_banks`` (how many of its banks every tag has completed, 0 to 8). Bank b
 of slot s can be read once ``fill_slot`` is past s or ``fill_banks`` is past b.
 

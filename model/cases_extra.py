@@ -79,7 +79,8 @@ def wrap():
     return save("wrap", case, "Two full slots of 16 units at 25 kHz, every modulation.", notes)
 
 
-# Case: tag 15 runs 100 samples ahead of every other tag, then strobes meet a full status queue twice
+# Case: tag 15 runs 100 samples ahead of every other tag, strobes meet a full status queue twice, and four slots
+# start while the front end holds a full slot
 def lead():
     case = vectors.Case(812)
     assignments = {0: MOD_16QAM, 1: MOD_8PSK, 15: MOD_QPSK}
@@ -114,10 +115,13 @@ def lead():
     notes += back_to_back(case)
     notes += [""]
     notes += short_slots(case)
+    notes += [""]
+    notes += settings_behind(case)
     case.run()
     description = ("Units 0, 1 and 15 at 25 kHz with tag 15 running ahead of every other tag, then strobes that meet "
-                   "four ended slots, first back to back and then behind a draining 16QAM slot.")
-    return save("lead", case, description, notes, pending_min_slot=1)
+                   "four ended slots, first back to back and then behind a draining 16QAM slot, and four slots that "
+                   "start while the front end holds a full 16QAM slot.")
+    return save("lead", case, description, notes, pending_min_slot=2)
 
 
 # Scenario: strobes on consecutive cycles until one meets four ended slots, then a slot of 16 pi/4-QPSK units
@@ -183,7 +187,6 @@ def short_slots(case):
     case.strobe()
     tags = case.traffic([(tag, 1, assignments[tag], True) for tag in range(16)], snr_db=30.0)
     case.send(tags)
-    case.strobe()
     return [
         "Slot %d carries 6,720 soft-bit words, which need at least 13,440 core cycles at the port after its" % full,
         "last sample. MIN_SLOT is %d from slot %d on. Slots %d to %d take %d sample words each with every" % (
@@ -196,6 +199,50 @@ def short_slots(case):
         "Slots %d, %d and %d write only into their first bank, which a draining slot still holds, so all" % (
             full + 2, full + 3, full + 4),
         "their samples are dropped and counted in status word 1. Slot %d carries every modulation." % (full + 5),
+    ]
+
+
+# Scenario: four slots start while the front end still holds a full 16QAM slot, then the fourth carries a slot
+def settings_behind(case):
+    """Append the scenario to a running slot that its next strobe ends; return its notes."""
+    qam = {"plan": 0x00BA, "mod_lo": 0xAAAA, "mod_hi": 0xAAAA}
+    case.configure(plan=qam["plan"], modulation=(qam["mod_hi"] << 16) | qam["mod_lo"], min_slot=0)
+    case.strobe()
+    full = len(case.starts) - 1
+    units = [(unit["first_tag"], unit["width"], unit["modulation"], True) for unit in lipari.slot_units(qam)]
+    case.send(case.traffic(units, snr_db=30.0))
+
+    # end the full slot and start three short slots with every unit off, then a slot with settings of its own
+    short = []
+    for plan in (0x0065, 0x002A, 0x0062):
+        case.configure(plan=plan, modulation=transmit.modulation_word({}), min_slot=0)
+        case.strobe()
+        short.append(len(case.port.words) - 1)
+    last = {"plan": 0x006E, "mod_lo": 0x774C, "mod_hi": 0x8E78}
+    case.configure(plan=last["plan"], modulation=(last["mod_hi"] << 16) | last["mod_lo"], min_slot=0x4000)
+    case.strobe()
+    short.append(len(case.port.words) - 1)
+
+    # send the last slot after every ended slot has left, with low noise on the tags of units that are off
+    case.port.idle(lipari.DRAIN_CYCLES)
+    units = [(unit["first_tag"], unit["width"], unit["modulation"], True) for unit in lipari.slot_units(last)]
+    tags = case.traffic(units, snr_db=30.0)
+    for tag in range(16):
+        if tag not in tags:
+            tags[tag] = [(case.rng.randrange(-20, 20), case.rng.randrange(-20, 20)) for _ in range(lipari.TAG_SAMPLES)]
+    case.send(tags)
+    case.strobe()
+    return [
+        "Slot %d carries 16QAM on every unit of PLAN 0x00BA. The strobes at words %d, %d, %d and %d come" % (
+            full, short[0], short[1], short[2], short[3]),
+        "right after its last sample word, each behind its own settings: they end slots %d to %d and" % (full, full + 3),
+        "start slots %d to %d while the front end still holds slot %d. Slots %d to %d have every unit off" % (
+            full + 1, full + 4, full, full + 1, full + 3),
+        "and MIN_SLOT 0. Slot %d, the fourth slot that waits for the front end, has PLAN 0x006E, MOD_LO" % (full + 4),
+        "0x774C and MOD_HI 0x8E78, and MIN_SLOT 16,384, which the strobe that starts it also makes pending:",
+        "slot %d started with MIN_SLOT 0, so that strobe is taken. Slot %d takes its sample words after the" % (
+            full + 3, full + 4),
+        "idle words and carries a burst on every unit that its own settings turn on.",
     ]
 
 

@@ -169,7 +169,8 @@ class Chip:
             self.finish(slot)
             self.leave_window(slot)
 
-        # promote the pending set
+        # promote the pending set; the chip keeps settings for five slots that the front end has not
+        # finished, which is every slot that can be: the four ended slots waiting to leave and this one
         number = len(self.slots)
         base_bank = (SLOT_BANKS * number) % BANKS
         self.current = Slot(number, self.pending, base_bank, self.cycle)
