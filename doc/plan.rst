@@ -558,10 +558,15 @@ since are these:
    * - the output unit's word queue has eight entries at three lanes
      - failing unit bench at ``LANES`` = 3: the lanes were held to 4.23 to
        4.36 cycles a symbol
+   * - the settings queue to the front end is three entries deep
+     - failing bench run (``lead``, four slots that start while the front
+       end holds a full slot): the fourth of them was demodulated with the
+       settings of the slot in the holding stage
 
-They add 1.9% to the synthesized cell area, within the repair allowance, so
+They add about 2.2% to the synthesized cell area, within the repair allowance, so
 the core keeps its size. The word queue change leaves the design at two lanes
-as it was, and the strobe rule takes the synthesized netlist from 113,412 to
-113,436 cells. A change that
+as it was. The strobe rule takes the synthesized netlist from 113,412 to
+113,436 cells, and the third settings entry to 114,104 cells and
+1,478,874 um2 (0.34% more area). A change that
 alters the synthesized area by more than the repair allowance also calls for
 the core to be sized again.

@@ -50,23 +50,24 @@ tests.
 Layout of the repaired RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 loses the status record of a fifth ended slot, holds a third
-lane below one symbol every four cycles, times its scan enable in no mode and
-has fill inside the keep-out. The repairs change the netlist, so the chip is
-laid out again (``runs/repair_layout.rst``). Its scan enable is timed and met
-on the routed database, and a GDS streamed from that database with the
-repaired fill has only the top-metal straps inside the keep-out. The ECO
-leaves setup at slow at -0.970 ns in lane 0's phase loop, where its setup
-repair strings chains of single-load rebuffers. The touch-up takes those
-chains out (``flow/unchain.tcl``) and leaves -0.407 ns on 16 endpoints, and
-the skew stage delays ten clock leaves with room on both sides, which takes
-setup at slow to +0.028 ns, with hold misses of up to -0.110 ns left to the
-antenna stage's repair. The run's build folder was lost during the trim, and
-a second run from synthesis at ``1bf6fb2``, which gives the first run's
-figures stage by stage, has built every stage through the skew stage. The
-trim, the antenna stage, the final GDS, the sign-off and the project's own
-scripts are still to run, and ``signoff/pending`` keeps the scan enable and
-keep-out rows until they have.
+Release 1.1 loses the status record of a fifth ended slot, demodulates the
+fourth of four slots that start while the front end finishes the oldest with
+the settings of the slot before it, holds a third lane below one symbol every
+four cycles, times its scan enable in no mode and has fill inside the
+keep-out. The repairs change the netlist, so the chip is laid out again
+(``runs/repair_layout.rst``). The earlier runs of the repaired RTL, before
+the settings repair, timed and met the scan enable on the routed database,
+left only the top-metal straps inside the keep-out of a GDS streamed from
+that database, and took setup at slow from -0.970 ns after the ECO to
++0.028 ns at the skew stage: the touch-up takes out the ECO's chains of
+single-load rebuffers (``flow/unchain.tcl``), and the skew stage delays clock
+leaves with room on both sides. The settings repair changes the RTL again,
+so a run from synthesis at ``1f1df97`` lays the chip out with all five
+repairs. The skew stage's entries name nets of one touch-up database and are
+chosen again on this run's (``scripts/skew_probe.tcl``). The later stages,
+the final GDS, the sign-off and the project's own scripts are still to run,
+and ``signoff/pending`` keeps the scan enable and keep-out rows until they
+have.
 
 Routed core register skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,12 +1,15 @@
 Layout of the repaired RTL
 ==========================
 
-Release 1.1 was laid out from RTL and constraints with four faults: a fifth
-ended slot lost its status record, a third lane could not keep one symbol
-every four cycles, the scan enable was timed in no mode, and fill lay inside
-the keep-out. The repairs change the netlist, so the chip is laid out again
-from synthesis in one run. This record gives that run as far as it has gone,
-and the trials on its routed database that decided the keep-out repair.
+Release 1.1 was laid out from RTL and constraints with five faults: a fifth
+ended slot lost its status record, the fourth of four slots that start while
+the front end finishes the oldest took the settings of the slot before it, a
+third lane could not keep one symbol every four cycles, the scan enable was
+timed in no mode, and fill lay inside the keep-out. The repairs change the
+netlist, so the chip is laid out again from synthesis. This record gives the
+runs as far as they have gone, and the trials on the first run's routed
+database that decided the keep-out repair. The first two runs were made
+before the settings repair, and the third run lays out all five.
 
 Repairs
 -------
@@ -27,6 +30,18 @@ Repairs
        the reference model keeps the same rule
      - bench run ``lead``: 10,118 mismatches before (slot 5 status word 0:
        expected 0005, seen 0006), pass after
+   * - shared settings
+     - ``slot_control`` kept settings records in a two-entry queue and one
+       holding stage, which loaded only while no other record waited, so
+       with the record in the front end four places served the five slots
+       that the status rule lets be unfinished there
+     - the queue is three entries deep, a place for each of the five
+       (interface, Slots and strobes); the reference model states the rule
+     - bench run ``lead``, four slots that start behind a full 16QAM slot:
+       slot 17's five bursts missing before (demodulated with slot 16's
+       settings, every unit off), pass after; input unit bench, four strobes
+       while the front end takes no record: the fourth record carried the
+       third one's plan before, its own after
    * - three-lane rate
      - at ``LANES`` = 3, the reservations of the symbols in the demapper
        filled the four-entry word queue's limit at a lane's turn
@@ -51,7 +66,14 @@ Repairs
        with both (routed database of this run)
 
 At ``LANES`` = 2 the output unit is unchanged. The strobe rule takes the
-synthesized netlist from 113,412 to 113,436 cells.
+synthesized netlist from 113,412 to 113,436 cells, and the third settings
+entry to 114,104 cells (1,478,874 um2 against 1,473,930 um2).
+
+The five-place bound rests on the order in which a slot finishes: the front
+end releases a slot's record when the slot's marker leaves it, and the
+slot's status words leave only after its last soft-bit word. A copy of the
+RTL that reports the most records ever waiting for the holding stage ran the
+twelve bench runs at ``1f1df97``: at most one record waited, in every run.
 
 Run
 ---

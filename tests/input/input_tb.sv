@@ -311,13 +311,15 @@ module input_tb;
         record.plan = {8'h00, pending_plan};
         record.modulation = pending_modulation;
         record.sync_min = pending_sync;
+        // While the front end takes no record, three wait in the queue and the fourth in the holding stage,
+        // which a fifth would share
         if (front_end_blocked) begin
-            if (model_waiting == 2) begin
+            if (model_waiting == 3) begin
                 held_plan = pending_plan;
                 held_modulation = pending_modulation;
                 held_sync = pending_sync;
             end
-            if (model_waiting >= 2) begin
+            if (model_waiting >= 3) begin
                 record.plan = {8'h00, held_plan};
                 record.modulation = held_modulation;
                 record.sync_min = held_sync;
@@ -877,7 +879,7 @@ module input_tb;
         read_banks(banks);
     endtask
 
-    // Four strobes while the front end takes no record
+    // Four strobes while the front end takes no record, each slot with its own settings
     task automatic queue_test();
         @(negedge core_clk);
         front_end_blocked = 1'b1;

@@ -73,15 +73,16 @@ sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
 Open, with details in [status](doc/status.rst):
 
 - The layout of the repaired RTL ([repair run](runs/repair_layout.rst)).
-  The touch-up takes out the rebuffer chains that the ECO's setup repair
-  strings (399 in this layout) and the skew stage delays ten clock leaves,
-  which take setup at slow from -0.970 ns after the ECO to +0.028 ns. The
-  run's build folder was lost during the trim, and a second run from
-  synthesis at `1bf6fb2`, which gives the first run's figures stage by
-  stage, has built every stage through the skew stage. The later stages, the
-  GDS, the sign-off and the project's own scripts on the final database are
-  still to run, so the repairs are not in a signed-off layout. Release 1.1
-  keeps the four faults that they mend (Repairs after release 1.1, below).
+  The settings repair changes the RTL again, so the chip is being laid out
+  once more from synthesis, at `1f1df97`, with all five repairs. The earlier
+  runs of the repaired RTL showed the way through: the touch-up takes out the
+  rebuffer chains that the ECO's setup repair strings, and the skew stage
+  delays clock leaves with room on both sides. Its entries name nets of one
+  touch-up database, so they are chosen again on this run's. The later
+  stages, the GDS, the sign-off and the project's own scripts on the final
+  database are still to run, so the repairs are not in a signed-off layout.
+  Release 1.1 keeps the five faults that they mend (Repairs after release
+  1.1, below).
 
 - The routed core register skew misses its target after five attempts: the
   balance through the clock gates ([tree](runs/clock_tree_balance.rst)), a
@@ -106,7 +107,7 @@ Open, with details in [status](doc/status.rst):
 
 ## Repairs after release 1.1
 
-The RTL, constraints and flow on `main` mend four faults of release 1.1. Each
+The RTL, constraints and flow on `main` mend five faults of release 1.1. Each
 has a test that fails on release 1.1's sources and passes on the repair:
 
 - A strobe is taken only while the status queue can keep the record of the
@@ -114,6 +115,12 @@ has a test that fails on release 1.1's sources and passes on the repair:
   (interface, Slots and strobes). Release 1.1 dropped the fifth ended slot's
   record and framed every later status packet one slot late until `rst_n`.
   Bench run `lead`.
+- The settings queue to the front end is three deep, so with the front end
+  and the holding stage it keeps the settings of every slot that can be
+  unfinished there (interface, Slots and strobes). Release 1.1 demodulated
+  the fourth of four slots that start while the front end finishes the
+  oldest with the settings of the slot before it. Bench run `lead` and the
+  input unit bench.
 - At `LANES` = 3 the output unit's word queue has eight entries, so three
   lanes keep one symbol every four cycles (4.36 before). The design at two
   lanes is unchanged. Output unit bench at three lanes.
@@ -128,7 +135,7 @@ has a test that fails on release 1.1's sources and passes on the repair:
   it. `make check-keepout` on the final GDS.
 
 Users of release 1.1 should keep `MIN_SLOT` at or above 4,096 words, which
-avoids the lost record, and read the integration notes (Open items) for its
+avoids the lost record and the shared settings, and read the integration notes (Open items) for its
 scan enable and keep-out.
 
 ## Release 1.1
