@@ -207,6 +207,7 @@ on the synthesized netlist and `signoff run --early` on the placed database.
 | `make trim`, `make trim2` | the two passes of the post-route trim after the skew stage: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
 | `make antenna` | the post-route antenna stage after the second trim pass: diodes joined at or below the metal that collects the antenna area, the slew, capacitance and hold repairs they need, and a trace of the result (`build/flow/9_antenna.odb`, `9_antenna_trace.rpt`) |
 | `make strict-antenna` | the strict antenna reading of the final GDS (`scripts/strict_antenna.py`), the kit's antenna deck without credit for diffusion joined above the layer judged. It fails on any marker |
+| `scripts/skew_probe.tcl` | run by hand (command in its header): the clock leaves on which setup misses end at slow, with each leaf's room for a later clock, from which the skew stage's entries are chosen |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
 | `make congestion-map` | the global route's congestion map, `build/flow/8_groute_congestion.png` |
 | `make gds` | streams `build/flow/final/final.gds` with seal ring and fill, and no fill in the keep-out |
