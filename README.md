@@ -44,7 +44,7 @@ release 1.1's unless the row names the repair run
 | Scan enable change between shift and capture | scan input budget, 16 ns in, setup and hold | **missed** in release 1.1: timed in no mode. The repaired capture constraints time it: +14.118 ns setup at slow and +0.216 ns hold at fast on the repair run's routed database | `make check-floorplan`, `make check-layout`, sign-off `slack` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
 | Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.914 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
-| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run, on the repaired RTL (CI at `6697673`). Release 1.1's RTL fails the `lead` run (lost status record) | sign-off `bench` |
+| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run, on the repaired RTL (`make ci` at `42e70a1`). Release 1.1's RTL fails the `lead` run (lost status record, shared settings) | sign-off `bench` |
 | Bench runs on the synthesized and the final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Final netlist against the synthesized one, and against the RTL | equal | pass, 6 of 6 and 7 of 7 items | sign-off `equiv`, `rtl` |
 | Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
