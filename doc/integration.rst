@@ -273,6 +273,12 @@ checks (``signoff/pending``), with release 1.0 beside them.
        status record, and every later status packet carries the slot before
        it until ``rst_n``. Keep ``MIN_SLOT`` at or above 4,096 with these
        releases
+   * - slot settings with ``MIN_SLOT`` below 4,096 words
+     - as release 1.1
+     - when four slots start while the front end still works on the oldest
+       ended slot, the fourth is demodulated with the settings of the slot
+       before it, and its status packet does not show it. Keep ``MIN_SLOT``
+       at or above 4,096 with these releases
    * - scan enable between shift and capture
      - as release 1.1
      - not timed, because both scan modes held ``sample_valid`` constant.
