@@ -66,7 +66,6 @@ detailed_placement
 check_placement -verbose
 
 # Route
-pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/8_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns -digits 3
