@@ -412,11 +412,63 @@ first run's touch-up database, hold for this one.
        mbist, 15 resized and 23 buffers added, 85 nets to reroute, +0.047 ns
        at slow on estimates; stopped at 03:30 in its detailed route
 
+Third run
+---------
+
+The settings repair (``1f1df97``) changes the RTL, so the chip is laid out
+again from synthesis in a new clone under ``/var/cache``, in the same way
+(tree, routing and post-route stages on 8 threads, the others on 4), from
+04:26 UTC on 2026-12-27. The first two runs' databases are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Figures
+   * - synthesis
+     - 04:28
+     - 114,104 cells (113,436 in the first two runs)
+   * - floorplan, scan replacement, power grid
+     - 04:29
+     -
+   * - placement and mode checks
+     - 04:42
+     - 68,812 standard cells, 53.7% of 5.291 mm2
+   * - scan stitching
+     - 04:43
+     - 10,253 flops on 16 chains of 640 to 641 (0.16%), 1 lockup latch
+   * - clock trees, setup and hold repair
+     - 04:52
+     - registers 4.354 to 4.616 ns (0.262 ns) on placement estimates; setup
+       at slow -0.024 ns after repair, 108 rebuffers in chains taken out;
+       hold buffers 814 (func: 801 endpoints at up to -0.409 ns, where the
+       earlier runs mended 730 with 13), 189 (shift), 16 (capture)
+   * - global route, first attempt
+     - 05:33, stopped
+     - the setup repair's first parasitic update stopped the stage with
+       DRT-9419: the router's incremental pin access did not find the cell
+       ``_120682_`` in its ordered set of instances. The stage's script was
+       that of the earlier runs, which ran it to the end.
+   * - global route with pin access made again ahead of the setup repair
+       (trial beside the next row)
+     - 06:07, stopped
+     - the repair passed the point where the first attempt stopped, but had
+       not ended its first pass after 22 minutes, with the router's pin
+       access updated after each change; the stage without pin access ended
+       in 12 minutes in all
+   * - global route without the router's pin access (``04a24a8``)
+     - 05:46
+     - no overflow; setup at slow -0.762 ns after repair (-1.555 ns before,
+       -0.951 ns after repair in the earlier runs); 6.487 m of wire
+   * - detailed route
+     - running
+     -
+
 Not run
 -------
 
-The routing and antenna rounds of the trim's first pass, its second pass, the
-antenna stage, the finish stage and the GDS of this layout, the sign-off
-batch and the project's own scripts on the final database. The layout of the
-repaired RTL is therefore not signed off. The second run's databases through
-the skew stage are kept in its build folder.
+The third run's detailed route and the stages after it, the skew stage's
+entries for its touch-up database, the final GDS of the layout of the
+repaired RTL, the sign-off batch and the project's own scripts on the final
+database. The layout of the repaired RTL is therefore not signed off.
