@@ -40,8 +40,8 @@ release 1.1's unless the row names the repair run
 | Utilization at global placement, before the clock tree | 53% +-1 | 53.82%. Routed 57.70% with the tree, repair, hold buffers and diodes (reported, not judged) | `make check-layout`, sign-off `placement` |
 | Core register skew at slow (specification, Clock trees) | 0.40 ns | **missed**, 0.700 ns routed and extracted, after five attempts (Status, below). 0.329 ns at the tree stage with placement estimates | `make clock-tree-report-routed`, `make clock-tree-report` |
 | Core aspect ratio, die | at most 1.2, die at most 10,145,254 um2 | 1.19. Core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
-| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | **missed** in release 1.1: 501.6 um square with no cell, but fill bands on Activ, GatPoly and Metal2 inside it along its west and south sides (their width and area were written only to that run's log, which is not kept), and, with the same floorplan, the NWell and pSD of the fill cells that end the rows reach 0.24 um into its west side. The repaired flow leaves it empty: on a GDS of the repair run's routed database only the straps are inside, and the kit's density rules pass | `make check-keepout`, `make check-layout` |
-| Scan enable change between shift and capture | scan input budget, 16 ns in, setup and hold | **missed** in release 1.1: timed in no mode. The repaired capture constraints time it: +14.118 ns setup at slow and +0.216 ns hold at fast on the repair run's routed database | `make check-floorplan`, `make check-layout`, sign-off `slack` |
+| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | **missed** in release 1.1: 501.6 um square with no cell, but fill bands on Activ, GatPoly and Metal2 inside it along its west and south sides (their width and area were written only to that run's log, which is not kept), and, with the same floorplan, the NWell and pSD of the fill cells that end the rows reach 0.24 um into its west side. The repaired flow leaves it empty: on a GDS of the first repair run's routed database only the straps are inside, and the kit's density rules pass | `make check-keepout`, `make check-layout` |
+| Scan enable change between shift and capture | scan input budget, 16 ns in, setup and hold | **missed** in release 1.1: timed in no mode. The repaired capture constraints time it: +11.210 ns setup at slow and +0.421 ns hold at fast on all 10,655 pins of the third repair run's routed database, before its ECO | `make check-floorplan`, `make check-layout`, sign-off `slack` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
 | Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.914 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
 | Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run, on the repaired RTL (`make ci` at `42e70a1`). Release 1.1's RTL fails the `lead` run (lost status record, shared settings) | sign-off `bench` |
