@@ -463,7 +463,7 @@ again from synthesis in a new clone under ``/var/cache``, in the same way
        -0.951 ns after repair in the earlier runs); 6.487 m of wire
    * - detailed route
      - 06:38
-     - 0 router markers; antenna rounds end with 0 nets; extracted setup at
+     - 0 router markers; antenna rounds of 21 and 0 nets; extracted setup at
        slow -1.765 ns (58 endpoints, TNS -22.389 ns) as the ECO first read
        it; the scan enable timed on all 10,655 pins, setup +11.210 ns at
        slow and hold +0.421 ns at fast (``check_scan_enable.tcl`` on
