@@ -20,56 +20,43 @@ set caps [sta::max_capacitance_violation_count]
 # delay cell stands beside the leaf driver and drives that input alone, so the leaf's loads keep the driver's
 # slew. Its net takes the class and non-default rule of the driver's input net.
 #
-# The reasons below read the touch-up's report at slow and the trial of these entries on the touch-up's database
-# (record of the repair run). The paths that the entries mend run 8 to 8.4 ns through lane 0's phase loop and
-# FIR or a bank collar's address counter, with their gates sized, and launch and capture differ by the 5% OCV
-# on clock paths of 4 ns more than by skew. A leaf named twice takes both cells in series. In the trial setup
-# at slow went from -0.407 ns on 16 endpoints to +0.025 ns, and the scan input of raw_i[11], whose chain
-# neighbour is not delayed, missed hold at slow by 0.096 ns, for the antenna stage's hold repair.
+# The reasons below read the touch-up's report at slow and scripts/skew_probe.tcl on the touch-up's database with
+# its extraction (record of the repair run, third run). The paths that the entries mend end on the write address
+# registers of the bank collars and on lane 0's FIR partial sums. In the trial of these entries on that database
+# the cells delayed their leaves by 0.272 ns (sg13g2_dlygate4sd2_1), 0.239 to 0.309 ns (sg13g2_dlygate4sd1_1) and
+# 0.204 ns (sg13g2_buf_1), and setup at slow went from -0.266 ns on 9 endpoints to +0.035 ns, with hold at slow
+# unchanged at +0.046 ns.
 #
-# clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13 (sg13g2_dlygate4sd2_1 and sg13g2_buf_1, 0.496 ns)
-#   Lane 0's raw_i[14] misses setup by 0.407 ns and raw_i[13] by 0.032 ns. The leaf clocks raw_i[11] to [14],
-#   error_i[7] and rounding[17]; the paths that they launch keep 0.664 ns of setup at least, and their data
-#   inputs 0.406 ns of hold at slow.
-# clknet_1_1__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part12 (sg13g2_dlygate4sd1_1, 0.318 ns)
-#   Lane 0's error_i[11] misses setup by 0.238 ns. The leaf clocks error_i[3], [6], [8], [10] and [11] and
-#   error_q[10], whose launched paths keep 0.752 ns of setup at least.
-# clknet_leaf_58_core_clk_core_regs (sg13g2_dlygate4sd1_1 and sg13g2_buf_1, 0.234 ns)
-#   Bank 2's write_address[2] misses setup by 0.220 ns. The leaf clocks eight address and port registers of the
-#   collars of banks 2 and 4, which launch paths with 5.356 ns of setup at least and have 0.477 ns of hold at
-#   slow.
-# clknet_leaf_56_core_clk_core_regs (sg13g2_dlygate4sd1_1, 0.233 ns)
-#   Bank 4's write_address[2] misses setup by 0.031 ns, and by 0.11 ns once the leaf above is delayed alone. The
-#   leaf clocks eight registers of the same collars, with 5.646 ns of setup at least on their launched paths and
-#   0.528 ns of hold at slow.
-# clknet_2_0__leaf, clknet_2_1__leaf and clknet_2_3__leaf of u_core.g_lane[0].u_lane.pipeline_clk_part16
-# (sg13g2_buf_1 each, 0.207 to 0.209 ns)
-#   Lane 0's phase_error[0] to [11] miss setup by 0.020 to 0.056 ns. The three leaves also clock phase_base[7]
-#   to [10] and phase[7], [9] and [10]; the paths that the 19 registers launch keep 0.297 ns of setup at least,
-#   and their inputs 0.341 ns of hold at slow.
-# clknet_2_3__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13 (sg13g2_buf_1, 0.207 ns)
-#   Lane 0's error_i[9] misses setup by 0.013 ns, and by 0.021 ns once the phase loop's other leaves are
-#   delayed. The leaf clocks error_i[5] and [9] and raw_i[5] to [8], with 1.182 ns of setup at least on their
-#   launched paths and 0.512 ns of hold at slow.
-# clknet_2_0__leaf, clknet_2_1__leaf and clknet_2_2__leaf of u_core.g_lane[0].u_lane.pipeline_clk_part10
-# (sg13g2_buf_1 each, 0.200 to 0.208 ns)
-#   Lane 0's FIR partial_i[19] misses setup by 0.018 ns, and partial_i[17], [18] and [21] come within 0.03 ns.
-#   The three leaves clock partial_i and accumulator_i registers of the FIR, whose launched paths keep 1.697 ns
-#   of setup at least and whose inputs have 0.478 ns of hold at slow.
+# clknet_leaf_95_core_clk_core_regs (sg13g2_dlygate4sd2_1)
+#   Bank 5's write_address[2] misses setup by 0.266 ns. The leaf clocks 7 registers of the collars, whose
+#   launched paths keep 6.075 ns of setup at least and whose inputs have 0.523 ns of hold at slow.
+# clknet_leaf_54_core_clk_core_regs (sg13g2_dlygate4sd1_1)
+#   Bank 2's write_address[0] misses setup by 0.181 ns. The leaf clocks 8 collar registers, with 5.974 ns of
+#   setup at least on their launched paths and 0.543 ns of hold at slow.
+# clknet_leaf_94_core_clk_core_regs (sg13g2_dlygate4sd1_1)
+#   Bank 3's write_address[2] misses setup by 0.129 ns. The leaf clocks 8 collar registers, with 5.888 ns of
+#   setup at least on their launched paths and 0.558 ns of hold at slow.
+# clknet_leaf_93_core_clk_core_regs (sg13g2_dlygate4sd1_1)
+#   Bank 3's write_address[3] misses setup by 0.105 ns. The leaf clocks 8 collar registers, with 5.923 ns of
+#   setup at least on their launched paths and 0.540 ns of hold at slow.
+# clknet_2_0__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part11 (sg13g2_dlygate4sd1_1)
+#   Lane 0's FIR partial_i[19] misses setup by 0.131 ns, partial_i[21] by 0.062 ns and partial_i[17] by
+#   0.012 ns, the worst path in mbist too. The leaf clocks 7 FIR registers, whose launched paths keep 2.174 ns
+#   of setup at least and whose inputs have 0.429 ns of hold at slow.
+# clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part11 (sg13g2_dlygate4sd1_1)
+#   Lane 0's FIR partial_i[18] misses setup by 0.116 ns. The leaf clocks 6 FIR registers, with 2.483 ns of setup
+#   at least on their launched paths and 0.494 ns of hold at slow.
+# clknet_2_0__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part9 (sg13g2_buf_1)
+#   Lane 0's FIR partial_q[18] misses setup by 0.015 ns. The leaf clocks 7 FIR registers, with 0.443 ns of setup
+#   at least on their launched paths and 0.446 ns of hold at slow.
 set clock_delays {
-    {clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13 sg13g2_dlygate4sd2_1}
-    {clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13 sg13g2_buf_1}
-    {clknet_1_1__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part12 sg13g2_dlygate4sd1_1}
-    {clknet_leaf_58_core_clk_core_regs sg13g2_dlygate4sd1_1}
-    {clknet_leaf_58_core_clk_core_regs sg13g2_buf_1}
-    {clknet_leaf_56_core_clk_core_regs sg13g2_dlygate4sd1_1}
-    {clknet_2_0__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part16 sg13g2_buf_1}
-    {clknet_2_1__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part16 sg13g2_buf_1}
-    {clknet_2_3__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part16 sg13g2_buf_1}
-    {clknet_2_3__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part13 sg13g2_buf_1}
-    {clknet_2_0__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part10 sg13g2_buf_1}
-    {clknet_2_1__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part10 sg13g2_buf_1}
-    {clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part10 sg13g2_buf_1}
+    {clknet_leaf_95_core_clk_core_regs sg13g2_dlygate4sd2_1}
+    {clknet_leaf_54_core_clk_core_regs sg13g2_dlygate4sd1_1}
+    {clknet_leaf_94_core_clk_core_regs sg13g2_dlygate4sd1_1}
+    {clknet_leaf_93_core_clk_core_regs sg13g2_dlygate4sd1_1}
+    {clknet_2_0__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part11 sg13g2_dlygate4sd1_1}
+    {clknet_2_2__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part11 sg13g2_dlygate4sd1_1}
+    {clknet_2_0__leaf_u_core.g_lane[0].u_lane.pipeline_clk_part9 sg13g2_buf_1}
 }
 set block [ord::get_db_block]
 set index 0
