@@ -62,12 +62,17 @@ that database, and took setup at slow from -0.970 ns after the ECO to
 +0.028 ns at the skew stage: the touch-up takes out the ECO's chains of
 single-load rebuffers (``flow/unchain.tcl``), and the skew stage delays clock
 leaves with room on both sides. The settings repair changes the RTL again,
-so a run from synthesis at ``1f1df97`` lays the chip out with all five
-repairs. The skew stage's entries name nets of one touch-up database and are
-chosen again on this run's (``scripts/skew_probe.tcl``). The later stages,
-the final GDS, the sign-off and the project's own scripts are still to run,
-and ``signoff/pending`` keeps the scan enable and keep-out rows until they
-have.
+so a third run from synthesis at ``1f1df97`` lays the chip out with all five
+repairs. Its global route runs without the router's pin access, whose update
+stopped the setup repair there on this netlist. It has built every stage
+through the touch-up: the ECO leaves setup at slow at -0.477 ns on 23
+endpoints (-0.970 ns on 57 in the earlier runs) and the touch-up at
+-0.266 ns on 9, and the skew
+stage's entries, chosen again on its touch-up database with
+``scripts/skew_probe.tcl``, take setup at slow to +0.035 ns in a trial. The
+skew stage, the trim, the antenna stage, the final GDS, the sign-off and the
+project's own scripts are still to run, and ``signoff/pending`` keeps the
+scan enable and keep-out rows until they have.
 
 Routed core register skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -469,13 +469,36 @@ again from synthesis in a new clone under ``/var/cache``, in the same way
        slow and hold +0.421 ns at fast (``check_scan_enable.tcl`` on
        ``9_route.odb`` with the ECO's first extraction)
    * - post-route ECO
+     - 08:20
+     - two passes, then antenna rounds of 69, 2 and 0 nets; setup at slow
+       -0.477 ns on 23 endpoints (TNS -3.536 ns; -0.970 ns on 57 in the
+       earlier runs), typical +0.658 ns, fast +0.918 ns; hold +0.024 ns
+       (slow), +0.025 ns (typical), +0.031 ns (fast); 47 slew, 26
+       capacitance and 19 fanout items at slow left for the touch-up and
+       trim
+   * - touch-up
+     - 09:25
+     - 193 and 57 chained rebuffers removed (399 and 34 in the earlier
+       runs), -0.001 ns on placement estimates before its hold repair;
+       antenna rounds of 32, 3 and 0 nets; extracted setup at slow
+       -0.266 ns on 9 endpoints (TNS -1.017 ns) in func and -0.131 ns on 5
+       in mbist, typical +0.658 ns, fast +0.918 ns; hold +0.046 ns (slow),
+       +0.035 ns (typical), +0.032 ns (fast); 34 slew, 25 capacitance and
+       6 fanout items at slow for the trim
+   * - skew stage (``a63fdd0``)
      - running
-     -
+     - ``scripts/skew_probe.tcl`` on the touch-up's database found the 9
+       endpoints on seven leaves, each with 0.443 ns or more of setup on its
+       registers' launched paths and 0.429 ns or more of hold at their
+       inputs at slow. A trial of the seven entries on that database took
+       setup at slow to +0.035 ns on estimates for the changed nets, with
+       hold at slow unchanged
 
 Not run
 -------
 
-The third run's detailed route and the stages after it, the skew stage's
-entries for its touch-up database, the final GDS of the layout of the
-repaired RTL, the sign-off batch and the project's own scripts on the final
-database. The layout of the repaired RTL is therefore not signed off.
+The third run's stages after the skew stage (the two trim passes, the
+antenna stage, the finish stage and the GDS), the sign-off batch and the
+project's own scripts on the final database. The layout of the repaired RTL
+is therefore not signed off. The third run's databases are kept in its
+build folder.

@@ -73,16 +73,17 @@ sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
 Open, with details in [status](doc/status.rst):
 
 - The layout of the repaired RTL ([repair run](runs/repair_layout.rst)).
-  The settings repair changes the RTL again, so the chip is being laid out
-  once more from synthesis, at `1f1df97`, with all five repairs. The earlier
-  runs of the repaired RTL showed the way through: the touch-up takes out the
-  rebuffer chains that the ECO's setup repair strings, and the skew stage
-  delays clock leaves with room on both sides. Its entries name nets of one
-  touch-up database, so they are chosen again on this run's. The later
-  stages, the GDS, the sign-off and the project's own scripts on the final
-  database are still to run, so the repairs are not in a signed-off layout.
-  Release 1.1 keeps the five faults that they mend (Repairs after release
-  1.1, below).
+  The settings repair changes the RTL again, so a third run lays the chip
+  out from synthesis at `1f1df97` with all five repairs. Its global route
+  runs without the router's pin access, whose update stopped the setup
+  repair there on this netlist. The run has built every stage through the
+  touch-up, which leaves setup at slow at -0.266 ns on 9 endpoints, and the
+  skew stage's entries for it (`a63fdd0`, chosen with
+  `scripts/skew_probe.tcl`) take that to +0.035 ns in a trial. The skew
+  stage itself, the trim, the antenna stage, the GDS, the sign-off and the
+  project's own scripts on the final database are still to run, so the
+  repairs are not in a signed-off layout. Release 1.1 keeps the five faults
+  that they mend (Repairs after release 1.1, below).
 
 - The routed core register skew misses its target after five attempts: the
   balance through the clock gates ([tree](runs/clock_tree_balance.rst)), a
