@@ -69,9 +69,9 @@ through the touch-up: the ECO leaves setup at slow at -0.477 ns on 23
 endpoints (-0.970 ns on 57 in the earlier runs) and the touch-up at
 -0.266 ns on 9, and the skew
 stage's entries, chosen again on its touch-up database with
-``scripts/skew_probe.tcl``, take setup at slow to +0.035 ns in a trial. The
-skew stage, the trim, the antenna stage, the final GDS, the sign-off and the
-project's own scripts are still to run, and ``signoff/pending`` keeps the
+``scripts/skew_probe.tcl``, take setup at slow to +0.035 ns, extracted, with
+hold met at every corner. The trim, the antenna stage, the final GDS, the
+sign-off and the project's own scripts are still to run, and ``signoff/pending`` keeps the
 scan enable and keep-out rows until they have.
 
 Routed core register skew

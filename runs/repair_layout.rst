@@ -486,13 +486,16 @@ again from synthesis in a new clone under ``/var/cache``, in the same way
        +0.035 ns (typical), +0.032 ns (fast); 34 slew, 25 capacitance and
        6 fanout items at slow for the trim
    * - skew stage (``a63fdd0``)
-     - running
+     - 09:55
      - ``scripts/skew_probe.tcl`` on the touch-up's database found the 9
        endpoints on seven leaves, each with 0.443 ns or more of setup on its
        registers' launched paths and 0.429 ns or more of hold at their
-       inputs at slow. A trial of the seven entries on that database took
-       setup at slow to +0.035 ns on estimates for the changed nets, with
-       hold at slow unchanged
+       inputs at slow, and a trial of the seven entries gave +0.035 ns. The
+       stage rerouted 14 nets with no router marker and no antenna in
+       violation. Extracted: setup at slow +0.035 ns in func and mbist,
+       typical +0.658 ns, fast +0.918 ns; hold +0.046 ns (slow), +0.032 ns
+       (typical), +0.006 ns (fast); 34 slew, 25 capacitance and 6 fanout
+       items at slow for the trim
 
 Not run
 -------

@@ -42,3 +42,4 @@ repair_layout_skew,skew stage of the repaired RTL (1bf6fb2; func at slow and fas
 repair3_route,detailed route of the repaired RTL with the settings repair (1f1df97; global route without the router's pin access from 04a24a8; func at slow as the ECO first read it),,,2508.48 x 2109.24,5.291,,,-1.765,-1.765,-22.389,,0 (router),repair_layout.rst
 repair3_eco,post-route ECO of the third repair run (func at slow and fast),,,2508.48 x 2109.24,5.291,,,-0.477,-0.477,-3.536,+0.031,0 (router),repair_layout.rst
 repair3_touchup,post-route touch-up of the third repair run (func at slow and fast),,,2508.48 x 2109.24,5.291,,,-0.266,-0.266,-1.017,+0.032,0 (router),repair_layout.rst
+repair3_skew,skew stage of the third repair run (a63fdd0; func at slow and fast),,,2508.48 x 2109.24,5.291,,,+0.035,+0.035,0.000,+0.006,0 (router),repair_layout.rst

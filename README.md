@@ -77,12 +77,12 @@ Open, with details in [status](doc/status.rst):
   out from synthesis at `1f1df97` with all five repairs. Its global route
   runs without the router's pin access, whose update stopped the setup
   repair there on this netlist. The run has built every stage through the
-  touch-up, which leaves setup at slow at -0.266 ns on 9 endpoints, and the
-  skew stage's entries for it (`a63fdd0`, chosen with
-  `scripts/skew_probe.tcl`) take that to +0.035 ns in a trial. The skew
-  stage itself, the trim, the antenna stage, the GDS, the sign-off and the
-  project's own scripts on the final database are still to run, so the
-  repairs are not in a signed-off layout. Release 1.1 keeps the five faults
+  skew stage: the touch-up leaves setup at slow at -0.266 ns on 9
+  endpoints, and the skew stage's seven entries (`a63fdd0`, chosen with
+  `scripts/skew_probe.tcl`) take it to +0.035 ns, extracted, with hold met
+  at every corner (+0.006 ns at fast). The trim, the antenna stage, the
+  GDS, the sign-off and the project's own scripts on the final database are
+  still to run, so the repairs are not in a signed-off layout. Release 1.1 keeps the five faults
   that they mend (Repairs after release 1.1, below).
 
 - The routed core register skew misses its target after five attempts: the
