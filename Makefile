@@ -236,7 +236,8 @@ $(STAMPS)/skew.$(SKEW_KEY): $(STAMPS)/touchup.$(TOUCHUP_KEY) $(call missing,$(FL
 
 # Trim on the skew stage's routed database (flow/trim.tcl): gates on the paths under 0.08 ns of slack sized with
 # the extracted wires, in func and then mbist, SRAM inputs over 85% of their slew limit buffered at the pin and
-# standard-cell nets over 90% of theirs, constant nets included, buffered beside the driver; then the ECO's
+# standard-cell nets over 90% of theirs, constant nets included, buffered beside the driver (a pin buffer that
+# finds no room is taken out while its pin is within the limit); then the ECO's
 # routing, antenna and report steps. Only the nets whose pins changed are rerouted (143 in the first pass of
 # runs/post_route_trim.rst, where taking every net of a changed cell had rerouted 2,329). The second pass repeats
 # the same steps on the first pass's routed and extracted database, so that it sizes on the routes of the first

@@ -125,6 +125,64 @@ if {$trim_step eq "size"} {
     log_time "done"
 }
 
+# Legalize, and take out the new SRAM pin buffers when their rows have no room
+# The register channels by the macros are full, and the first pass's pin buffers take what room is left there. Where a new pin buffer finds no site even with the neighbours within 50 um set free, the buffers of the pins that are within the views' limit unbuffered (0.5952 ns, as in buffer_macro_inputs) are taken out, each pin goes back to its routed net, the cells that the failed rounds moved go back to their places, and the rest is legalized again: such a pin is over this stage's margin of 85%, not over its limit. A pin over the limit keeps its buffer, and the stage stops if that still finds no room.
+proc legalize_pin_buffers {before macro_slews} {
+    rename stage_error stage_error_exit
+    proc stage_error {message} { error $message }
+    set failed [catch {legalize_buffers $before} error]
+    rename stage_error {}
+    rename stage_error_exit stage_error
+    if {!$failed} return
+    puts "Legalization: $error"
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach inst [$block getInsts] {
+        if {![string match trim_pin_* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} {
+            stage_error "[$inst getName] drives [llength $loads] pins, not one SRAM pin"
+        }
+        set pin [lindex $loads 0]
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        if {![dict exists $macro_slews $name]} {
+            stage_error "no slew recorded for $name, the pin of [$inst getName]"
+        }
+        set slew [dict get $macro_slews $name]
+        if {$slew > 0.5952} continue
+        $pin disconnect
+        $pin connect $input
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        puts [format "Macro input: %s at %.3f ns, left on its routed net (no room for its buffer)" $name $slew]
+        incr dropped
+    }
+    if {!$dropped} {
+        stage_error "legalization failed with no pin buffer to take out: $error"
+    }
+    puts "Macro inputs: $dropped pin buffers taken out"
+
+    # Put the unchanged cells that the failed rounds moved back where they were, since the next round locks them (orientation first, which moves the origin)
+    set restored 0
+    dict for {name state} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $state 0]} continue
+        lassign [lrange $state 1 3] x y orient
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr restored
+        }
+    }
+    puts "Legalization: $restored cells moved back to their places"
+    legalize_buffers $before
+}
+
 # Buffer the SRAM inputs and slow nets, then legalize and unroute the changes
 # No hold repair follows: a buffer ahead of an SRAM pin only adds delay, and sizing acts on paths that have no hold concern at their length; the reports at every corner show hold.
 if {$trim_step eq "edit"} {
@@ -138,8 +196,12 @@ if {$trim_step eq "edit"} {
     report_figures "trim before the edits"
 
     # Buffer the SRAM inputs over 85% of their slew limit
-    lassign [buffer_macro_inputs trim 0.85] buffered unslewed
+    lassign [tee -variable macro_log [list buffer_macro_inputs trim 0.85]] buffered unslewed
     puts "Macro inputs: $buffered pins buffered, $unslewed pins without a slew (held constant)"
+    set macro_slews {}
+    foreach {line name slew} [regexp -all -inline -line {^Macro input: (\S+) at (\S+) ns} $macro_log] {
+        dict set macro_slews $name $slew
+    }
 
     # Buffer the standard-cell nets over their slew or capacitance limit, constant nets included
     # A net that case analysis holds constant in func still switches in the other modes, where sign-off judges its slew too.
@@ -148,7 +210,7 @@ if {$trim_step eq "edit"} {
 
     # Legalize the resized and new cells, and take the wires off their nets
     # A cell that only had pins reconnected, such as a macro with a new pin buffer, gives up only those pins' nets: taking every net of such a macro rerouted 188 to 348 nets for one pin and moved untouched paths by up to 0.16 ns (record of the post-route trim).
-    legalize_buffers $before
+    legalize_pin_buffers $before $macro_slews
     set rerouted [unroute_nets [changed_pin_nets $before]]
     lassign [count_changed_cells $before] added resized
     puts "Trim: $resized cells resized, $added added, $rerouted nets to reroute"
