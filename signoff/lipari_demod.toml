@@ -83,6 +83,12 @@ from = ["u_core.u_banks.g_bank[*].u_collar.fail", "u_core.u_banks.g_pilot[*].u_c
 reason = "two-stage synchronizers: the sample FIFO's Gray write pointer into core_clk (its top bit equals the binary count's top bit, and synthesis keeps one register for both, named write_binary[2] or write_gray[2] from one run to the next, so the entry takes every write_ register that crosses), the TAP reset and the MBIST start toggle into core_clk, and the quasi-static BIST status into jtag_tck"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.u_test.u_tap_controller.test_logic_reset", "u_core.u_test.u_tap_registers.start_toggle"]
+modes = ["capture"]
+reason = "capture leaves the scan enable free so that its change is timed, so the first stages of the TAP reset and MBIST start synchronizers also reach the next cell of their chain through its scan input; while the scan enable is high the first stage itself takes its own scan input and nothing from the TCK domain, and through a scan test jtag_tck is held low with the TAP in Test-Logic-Reset, so both sources are constant (test description, Setup); func, mbist and shift judge these synchronizers in full"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core.u_core_reset.u_sync.u_stage1", "u_core.u_core_reset.u_sync.u_stage2"]
