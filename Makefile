@@ -59,7 +59,8 @@ SKEW_KEY := $(call key,flow/useful_skew.tcl flow/post_route.tcl,$(TOUCHUP_KEY))
 TRIM_KEY := $(call key,flow/trim.tcl flow/post_route.tcl,$(SKEW_KEY))
 TRIM2_KEY := $(call key,flow/trim.tcl flow/trim_names.tcl flow/post_route.tcl,$(TRIM_KEY) second pass)
 ANTENNA_KEY := $(call key,flow/antenna.tcl flow/eco.tcl flow/post_route.tcl,$(TRIM2_KEY))
-FINISH_KEY := $(call key,flow/finish.tcl,$(ANTENNA_KEY))
+TRIM3_KEY := $(call key,flow/trim.tcl flow/post_route.tcl,$(ANTENNA_KEY) capture pass)
+FINISH_KEY := $(call key,flow/finish.tcl,$(TRIM3_KEY))
 GDS_KEY := $(call key,flow/gds.py,$(FINISH_KEY))
 
 PYTHON_EXE ?= python3
@@ -68,7 +69,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES := 8
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup trim trim2 skew antenna finish gds flow check-floorplan signoff-early layout-picture congestion-map
+.PHONY: synth floorplan scan pdn place stitch cts groute droute eco touchup trim trim2 skew antenna trim3 finish gds flow check-floorplan signoff-early layout-picture congestion-map
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -85,6 +86,7 @@ trim: $(STAMPS)/trim.$(TRIM_KEY)
 trim2: $(STAMPS)/trim2.$(TRIM2_KEY)
 skew: $(STAMPS)/skew.$(SKEW_KEY)
 antenna: $(STAMPS)/antenna.$(ANTENNA_KEY)
+trim3: $(STAMPS)/trim3.$(TRIM3_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 flow: place
@@ -304,7 +306,22 @@ $(STAMPS)/antenna.$(ANTENNA_KEY): $(STAMPS)/trim2.$(TRIM2_KEY) $(call missing,$(
 	ANTENNA_STEP=trace ANTENNA_REPORT=9_antenna_trace.rpt INPUT_ODB=9_antenna.odb $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/9_antenna_trace.log
 	rm -f $(STAMPS)/antenna.* && touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/antenna.$(ANTENNA_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
+# The trim's edits judged in capture, on the antenna stage's routed database (flow/trim.tcl with MODE=capture).
+# Capture leaves the scan enable free, so its nets switch there and sign-off judges their slew and capacitance in
+# that mode, while func holds them constant: on the third repair run two scan enable buffers (sg13g2_buf_1) drove
+# 321 and 340 fF at slow in capture against 300 fF, which no func session saw. Sizing in capture finds nothing
+# under its target, since the scan clock is 40 ns; the edit step buffers the nets over their limit beside the
+# driver. Then the ECO's routing, antenna and report steps.
+$(STAMPS)/trim3.$(TRIM3_KEY): $(STAMPS)/antenna.$(ANTENNA_KEY) $(call missing,$(FLOW_BUILD)/9_trim3.odb)
+	cp $(FLOW_BUILD)/9_antenna.odb $(FLOW_BUILD)/9_trim3.odb
+	rm -f $(FLOW_BUILD)/9_trim_before.tcl
+	ECO_STEP=extract MODE=func CORNER=slow INPUT_ODB=9_trim3.odb OUTPUT_ODB=9_trim3.odb $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/9_trim3_extract_slow.log
+	TRIM_STEP=size MODE=capture INPUT_ODB=9_trim3.odb OUTPUT_ODB=9_trim3.odb $(OPENROAD_ROUTE) flow/trim.tcl 2>&1 | tee $(LOGS)/9_trim3_size_capture.log
+	TRIM_STEP=edit MODE=capture INPUT_ODB=9_trim3.odb OUTPUT_ODB=9_trim3.odb $(OPENROAD_ROUTE) flow/trim.tcl 2>&1 | tee $(LOGS)/9_trim3_edit.log
+	$(call eco_route,9_trim3.odb,9_trim3)
+	rm -f $(STAMPS)/trim3.* && touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): $(STAMPS)/trim3.$(TRIM3_KEY) $(call missing,$(FLOW_BUILD)/final/final.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_finish.log
 	rm -f $(STAMPS)/finish.* && touch $@
 
@@ -341,10 +358,10 @@ clock-tree-report: cts
 
 # The same report on the routed database of the last stage before the finish, with its extraction at each corner
 .PHONY: clock-tree-report-routed
-clock-tree-report-routed: antenna
+clock-tree-report-routed: trim3
 	status=0; \
 	for corner in slow fast; do \
-	    CLOCK_ODB=$(FLOW_BUILD)/9_antenna.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(FLOW_BUILD)/9_trim3.odb CLOCK_SPEF=$(FLOW_BUILD)/9_eco_$$corner.spef CLOCK_CORNER=$$corner \
 	        $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_tree_routed_$$corner.rpt || status=1; \
 	done; \
 	exit $$status

@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/settings.tcl
 source flow/settings_route.tcl
 
-read_stage $build_dir/9_antenna.odb slow
+read_stage $build_dir/9_trim3.odb slow
 read_mode_sdc func
 file mkdir $build_dir/final
 
