@@ -17,6 +17,7 @@ file mkdir $build_dir/final
 set block [ord::get_db_block]
 remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 set counts {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
