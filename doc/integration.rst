@@ -70,13 +70,13 @@ that figure.
      - Simulated power
      - Worst static drop
    * - slot-end peak (both lanes on 16QAM, both ports busy)
-     - 102.1 mW
-     - 0.49% on VSS, 0.45% on VDD
+     - 102.8 mW
+     - 0.51% on VSS, 0.44% on VDD
    * - memory BIST (March C- on all twelve macros)
-     - 112.2 mW
-     - 0.54% on VSS, 0.45% on VDD
+     - 112.7 mW
+     - 0.55% on VSS, 0.45% on VDD
 
-These figures are from the sign-off of the release 1.1 layout, at the
+These figures are from the sign-off of the release 1.2 layout, at the
 typical corner, with all six VDD and six VSS pads feeding the grid over
 their TopMetal2 straps. The analysis is static with ideal supplies at the
 pads and leaves the pads' own current out.
@@ -228,8 +228,8 @@ The receiver must also expect these behaviours of the detector:
 Open items
 ----------
 
-These items are open in release 1.1, in its sign-off or in the project's own
-checks (``signoff/pending``), with release 1.0 beside them.
+These items are open in release 1.2, in its sign-off or in the project's own
+checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,7 @@ checks (``signoff/pending``), with release 1.0 beside them.
    * - Item
      - Release 1.0 (sign-off)
      - Release 1.1
+     - Release 1.2
    * - setup at the slow corner
      - misses by 0.020 ns on two endpoints (bank 1's collar write register in
        func, lane 0's FIR in mbist), so 115.2 MHz is not assured at 1.08 V
@@ -246,6 +247,9 @@ checks (``signoff/pending``), with release 1.0 beside them.
        leaf of lane 0's FIR clocked 0.029 ns later by name; typical and fast
        as before. The margin is thin against the specified 0.26 ns setup
        uncertainty and 5% OCV
+     - met, +0.034 ns in func and mbist (lane 0's phase loop, ``factor_i[1]`` to ``error_i[8]``), with seven clock
+       leaves delayed by name; typical +0.658 ns, fast +0.918 ns. The margin
+       is thin in the same way
    * - slew, capacitance and fanout
      - 19 core pins over their slew limit at slow: one internal net at
        2.93 ns against 2.51 ns, ``A_BIST_EN`` of banks 8 and 9 at 1.25 ns
@@ -253,12 +257,16 @@ checks (``signoff/pending``), with release 1.0 beside them.
        to 0.66 ns against 0.60 ns; one buffer at 309 fF against 300 fF; four
        clock buffers with 16 loads against a fanout of 8
      - met
+     - met
    * - core register skew after routing
      - 0.700 ns at slow against the specification's 0.40 ns; it is within
        the setup figures above, which are computed with the routed clock
      - 0.700 ns at slow (3.855 to 4.555 ns); within the setup figures above
        in the same way
+     - 0.781 ns at slow (3.873 to 4.653 ns); within the setup figures above in
+       the same way
    * - DRC extra rules
+     - not run on the release GDS
      - not run on the release GDS
      - not run on the release GDS
    * - antenna ratio with no credit for a driver joined only on a higher
@@ -267,24 +275,31 @@ checks (``signoff/pending``), with release 1.0 beside them.
      - not run
      - 0 gates over the ratio of 200. 311 SRAM inputs have their diode
        joined above Metal2, at ratios of 61.3 or less
+     - 0 gates over the ratio of 200. 302 SRAM inputs have their diode joined above
+       Metal2, at ratios of 47.8 or less
    * - status records with ``MIN_SLOT`` below 4,096 words
      - as release 1.1
      - a fifth slot that ends while four ended slots wait to leave loses its
        status record, and every later status packet carries the slot before
        it until ``rst_n``. Keep ``MIN_SLOT`` at or above 4,096 with these
        releases
+     - mended: such a strobe is ignored and counted in status word 2
+       (interface, Slots and strobes)
    * - slot settings with ``MIN_SLOT`` below 4,096 words
      - as release 1.1
      - when four slots start while the front end still works on the oldest
        ended slot, the fourth is demodulated with the settings of the slot
        before it, and its status packet does not show it. Keep ``MIN_SLOT``
        at or above 4,096 with these releases
+     - mended: every slot keeps its own settings
    * - scan enable between shift and capture
      - as release 1.1
      - not timed, because both scan modes held ``sample_valid`` constant.
        Change it 16 ns after a rising edge of ``core_clk``, late in the scan
        input budget, and no report shows that every scan flip-flop and clock
        gate sees it before the next edge
+     - mended: timed in capture at its budget of 0 to 16 ns, setup
+       +11.074 ns at slow and hold +0.481 ns at fast
    * - fill in the keep-out
      - as release 1.1
      - Activ, GatPoly and Metal2 fill lies in bands along the keep-out's west
@@ -292,6 +307,8 @@ checks (``signoff/pending``), with release 1.0 beside them.
        and area were written only to that run's GDS log, which is not kept.
        Removing them lowers the 800 um density windows that overlap the
        keep-out
+     - mended: only the TopMetal1 and TopMetal2 straps lie inside, and the
+       density windows beside it meet the kit's minimum
 
 Hand-off views
 --------------

@@ -1,13 +1,11 @@
 Status
 ======
 
-The current layout of Lipari-DEMOD is release 1.1, which ``make signoff``
-rebuilt from a clean checkout (``runs/release_1_1.rst``): the clean
-rebuild's layout of ``de19322`` (``runs/clean_rebuild.rst``) with the antenna
-stage after the skew stage. The sign-off command passes it, and the
-project's own routed skew target is missed. The RTL, the capture constraints
-and the fill have been repaired since (``runs/repair_layout.rst``), and the
-layout of the repaired RTL is being built.
+The current layout of Lipari-DEMOD is release 1.2, the layout of the
+repaired RTL, laid out once from synthesis (``runs/repair_layout.rst``, third
+run). The sign-off command passes it, and the project's own routed skew
+target is missed. Release 1.1 (``runs/release_1_1.rst``) keeps five faults
+that release 1.2 mends.
 
 Closed
 ------
@@ -28,18 +26,21 @@ These parts of the project are complete:
   at global route
 * global and detailed routing with antenna repair
 * the post-route ECO, the touch-up (clock roots within the fanout limit), the
-  trim (slew, capacitance and fanout met in every mode and corner) and the
-  skew stage (setup at the slow corner met with one named clock skew, so
+  trim (slew, capacitance and fanout met in every mode and corner, with a
+  third pass judged in capture, where the scan enable switches) and the
+  skew stage (setup at the slow corner met with named clock skews, so
   sign-off ``slack`` passes), described in ``runs/post_route_history.rst``
-* fill cells, and the GDS with seal ring and metal fill
+* fill cells (the larger ones first, for the Activ density beside the empty
+  keep-out), and the GDS with seal ring and metal fill
 * the hand-off views with the scan chain description and a manifest
 * the scan shift simulation of the final netlist with the chain description
 * the congestion map and the layout render
 * release 1.0 with its sign-off (``runs/release_1_0.rst``), ``make
   signoff`` from a clean checkout with SIGNOFF PASS
-  (``runs/clean_rebuild.rst``), and release 1.1 (``runs/release_1_1.rst``)
+  (``runs/clean_rebuild.rst``), release 1.1 (``runs/release_1_1.rst``), and
+  release 1.2 with the five repairs (``runs/repair_layout.rst``)
 * the antenna stage and the strict antenna reading: 0 markers on the
-  release 1.1 GDS (``runs/antenna_stage.rst``)
+  release 1.2 GDS, 0 on the release 1.1 GDS (``runs/antenna_stage.rst``)
 
 Open items
 ----------
@@ -47,40 +48,13 @@ Open items
 The items below are open on the current layout, in the design or in its
 tests.
 
-Layout of the repaired RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 loses the status record of a fifth ended slot, demodulates the
-fourth of four slots that start while the front end finishes the oldest with
-the settings of the slot before it, holds a third lane below one symbol every
-four cycles, times its scan enable in no mode and has fill inside the
-keep-out. The repairs change the netlist, so the chip is laid out again
-(``runs/repair_layout.rst``). The earlier runs of the repaired RTL, before
-the settings repair, timed and met the scan enable on the routed database,
-left only the top-metal straps inside the keep-out of a GDS streamed from
-that database, and took setup at slow from -0.970 ns after the ECO to
-+0.028 ns at the skew stage: the touch-up takes out the ECO's chains of
-single-load rebuffers (``flow/unchain.tcl``), and the skew stage delays clock
-leaves with room on both sides. The settings repair changes the RTL again,
-so a third run from synthesis at ``1f1df97`` lays the chip out with all five
-repairs. Its global route runs without the router's pin access, whose update
-stopped the setup repair there on this netlist. It has built every stage
-through the touch-up: the ECO leaves setup at slow at -0.477 ns on 23
-endpoints (-0.970 ns on 57 in the earlier runs) and the touch-up at
--0.266 ns on 9, and the skew
-stage's entries, chosen again on its touch-up database with
-``scripts/skew_probe.tcl``, take setup at slow to +0.035 ns, extracted, with
-hold met at every corner. The trim, the antenna stage, the final GDS, the
-sign-off and the project's own scripts are still to run, and ``signoff/pending`` keeps the
-scan enable and keep-out rows until they have.
-
 Routed core register skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification (Clock trees) limits the core register skew at slow to
 0.40 ns. The tree stage reads 0.329 ns with placement estimates, but after
-routing the core registers spread over 0.700 ns at slow (3.855 to 4.555 ns in
-release 1.1, 0.711 ns in the clean rebuild before the antenna stage). ``make clock-tree-report-routed`` fails on this figure,
+routing the core registers spread over 0.781 ns at slow (3.873 to 4.653 ns in
+release 1.2; 0.700 ns in release 1.1). ``make clock-tree-report-routed`` fails on this figure,
 and the item stays in ``signoff/pending`` with its best figure and its cause.
 Setup and hold are computed with the routed clock and pass at every corner,
 so the skew costs no timing that sign-off sees.
@@ -136,19 +110,20 @@ Antenna protection above Metal2
 The strict antenna reading (``make strict-antenna``, the kit's deck without
 credit for diffusion that only a higher metal joins) found 4 gates over the
 ratio of 200 on the clean rebuild's GDS (``runs/strict_antenna.rst``), and
-finds 0 markers on the release 1.1 GDS after the antenna stage
-(``runs/antenna_stage.rst``, ``runs/release_1_1.rst``). The stage's first
-rule, that every SRAM input has its diode or driver joined at Metal2, is not
-met for 311 of the 3,152 SRAM inputs (joined at Metal3 for 260, Metal4 for
-46, Metal5 for 5). They trace at 61.3 or less against 200. Their diodes stack
+finds 0 markers on the release 1.1 GDS and 0 markers on the release 1.2
+GDS after the antenna stage (``runs/antenna_stage.rst``,
+``runs/repair_layout.rst``). The stage's first rule, that every SRAM input
+has its diode or driver joined at Metal2, is not met in release 1.2 for
+302 of the 3,152 SRAM inputs (joined at Metal3 for 240, Metal4 for 60, Metal5 for 2; 311 in release 1.1).
+They trace at 47.8 or less against 200. Their diodes stack
 in rows further from dense pins or sit a site aside, and the router joined
 them higher.
 
 Setup margin
 ~~~~~~~~~~~~
 
-The worst setup at slow is +0.013 ns, on lane 0's phase loop, in release
-1.1 as in the clean rebuild at ``de19322``. The margin
+The worst setup at slow is +0.034 ns in release 1.2, on lane 0's phase loop, ``factor_i[1]`` to ``error_i[8]``
+(+0.013 ns in release 1.1). The margin
 above the specified 0.26 ns setup uncertainty and 5% OCV is thin.
 
 Signal layers
@@ -158,14 +133,6 @@ Signals are routed on Metal2 to Metal5 only. With TopMetal1 open to signals,
 the router left 140 markers over the banks after 15 passes
 (``runs/route_first.rst``), and at global route the north read bus got worse
 (design review, finding R3).
-
-Fill in the keep-out of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.1, fill covers bands along the west and south sides of the
-keep-out on Activ, GatPoly and Metal2, because the GDS stream's density
-estimate asked for them. The repaired stream leaves the keep-out empty and
-meets the 800 um windows beside it with a larger Metal2 fill square.
 
 Extra DRC rules
 ~~~~~~~~~~~~~~~

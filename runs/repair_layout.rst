@@ -7,9 +7,9 @@ the front end finishes the oldest took the settings of the slot before it, a
 third lane could not keep one symbol every four cycles, the scan enable was
 timed in no mode, and fill lay inside the keep-out. The repairs change the
 netlist, so the chip is laid out again from synthesis. This record gives the
-runs as far as they have gone, and the trials on the first run's routed
-database that decided the keep-out repair. The first two runs were made
-before the settings repair, and the third run lays out all five.
+runs, and the trials on the first run's routed database that decided the
+keep-out repair. The first two runs were made before the settings repair;
+the third run lays out all five, and its layout is release 1.2.
 
 Repairs
 -------
@@ -496,12 +496,202 @@ again from synthesis in a new clone under ``/var/cache``, in the same way
        typical +0.658 ns, fast +0.918 ns; hold +0.046 ns (slow), +0.032 ns
        (typical), +0.006 ns (fast); 34 slew, 25 capacitance and 6 fanout
        items at slow for the trim
+   * - trim, first pass
+     - 11:39
+     - sizing: 6 cells resized in 120 trials (func), none in 109 (mbist);
+       56 SRAM inputs buffered at the pin and 4 nets beside their drivers,
+       legalized with 149 neighbours within 50 um set free (up to 134.5 um
+       moved); 60 cells added, 106 nets rerouted with no router marker,
+       antenna repair in two rounds (5 nets, then 1). Extracted: setup at
+       slow +0.036 ns in func and mbist, typical +0.658 ns, fast
+       +0.918 ns; hold +0.048 ns (slow), +0.032 ns (typical), +0.006 ns
+       (fast). The flow's 24 slew and 24 capacitance items at slow are the
+       output pads' (sign-off judges them by their tables) and its 6 fanout
+       items count antenna diodes as loads (4 to 8 of the 9 to 11 pins)
+   * - trim, second pass, first attempt
+     - 11:46, stopped
+     - 8 SRAM inputs at 0.506 to 0.523 ns (85 to 88% of the 0.5952 ns
+       limit) buffered at the pin. Seven of them, by bank 2's ``A_DIN[51]``
+       and ``A_BIST_DIN[57]`` to ``[62]``, found no site in the full
+       register channel, and with the neighbours within 10, 25 and 50 um
+       set free the failures moved to the freed registers; the stage
+       stopped with DPL-0036
+   * - both trim passes again (``0562d33``)
+     - 12:46 (first pass)
+     - the edit step takes out the pin buffers of pins within the limit
+       when legalization fails, puts the cells that the failed rounds moved
+       back and legalizes again. Tried on the stopped pass's database: the
+       eight buffers taken out, the one resized cell legalized in place,
+       2 nets to reroute. The first pass legalizes on its own and gave the
+       same figures as above
+   * - trim, second pass
+     - 13:10
+     - sizing: 1 cell resized in 113 trials (func), none in 109 (mbist);
+       the same 8 SRAM inputs buffered, no room found, the 8 buffers taken
+       out (the pins stay at 0.506 to 0.523 ns); 1 cell resized and 2 nets
+       rerouted with no router marker and no antenna in violation.
+       Extracted: the first pass's figures at every corner
+   * - antenna stage
+     - 14:09
+     - 34 standard-cell gates given a diode, 1,606 nets rerouted; 48 SRAM
+       inputs and 1 net buffered for the diodes' load; hold repaired in
+       every mode and corner (9 buffers in func at slow, 29 at fast, 3 at
+       typical); 7 diodes under collecting wires; antenna rounds of 1 and
+       0 nets, no router marker. Trace: 2,850 of the 3,152 SRAM inputs
+       joined at Metal2, 240 at Metal3, 60 at Metal4 and 2 at Metal5 (47.8
+       at most), no gate over the rule. Extracted: setup at slow +0.034 ns
+       in func and mbist, typical +0.658 ns, fast +0.918 ns; hold
+       +0.054 ns (slow), +0.039 ns (typical), +0.037 ns (fast)
+   * - finish and GDS (``0562d33``)
+     - 14:13
+     - 133 row-end fill cells taken out at the keep-out; the stream left
+       the keep-out unfilled, and its estimate put the Activ window
+       (2000,1600;2800,2400) at 23.3%
+   * - first sign-off batch
+     - 14:13 to 14:57
+     - SIGNOFF FAIL, 26 passed; failed: crossings, drc, electrical
+       (below). ``make check-keepout``, ``make check-layout``, ``make
+       scan-shift``, ``make handoff`` and ``make xcheck`` passed; the
+       strict antenna reading was stopped, since the GDS was to change
+   * - third trim pass, in capture (``dd419f2``)
+     - 15:00
+     - sizing in capture: nothing under the target (setup +0.199 ns, the
+       reset's maximum delay); edits: 2 nets buffered beside their driver
+       (``net33963`` and ``net33924``, the two scan enable nets over
+       300 fF) and 1 SRAM input (bank 3's ``A_DIN[0]`` at 0.513 ns in
+       capture); 3 nets rerouted, no antenna in violation. Extracted: setup
+       at slow +0.034 ns in func and mbist, typical +0.658 ns, fast
+       +0.918 ns; hold +0.053 ns (slow), +0.038 ns (typical), +0.037 ns
+       (fast)
+   * - finish with the larger fill cells, and GDS (``877dbb2``)
+     - 15:03
+     - 115,340 ``sg13g2_fill_8``, 16,614 ``sg13g2_fill_4``, 21,338
+       ``sg13g2_fill_2`` and 22,501 ``sg13g2_fill_1``; 133 row-end fill
+       cells taken out at the keep-out. The stream's estimate: Activ 39.5% global and 26.6 to 45.9% in
+       the windows, GatPoly 18.7%, every layer within the kit's limits
+   * - second sign-off batch
+     - 15:03 to 15:19, stopped
+     - ``grid`` failed: 351,320 supply pins of the new fill cells on no
+       net, since the refill had no global connection after it. Every
+       check that had ended by then passed, ``electrical`` (37 of 37) and
+       ``crossings`` (14 of 14) among them. The batch was stopped
+   * - finish with the fill cells connected, and GDS (``656957c``)
+     - 15:22
+     - the same fill cells, each on VDD and VSS
+
+First sign-off batch
+--------------------
+
+The batch ran in a clone of ``0562d33`` under ``/work``, whose build folder
+is the third run's and where the sign-off command compares the locked limits
+(``lock`` passed): ``make -k -j 6 SIGNOFF="signoff run
+signoff/lipari_demod.toml --record"`` with the targets of ``make signoff``
+but the memory BIST power case, which ran on its own without ``--record``
+(``ir`` and ``power`` passed). It printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lipari_demod (not signed off): 26 passed; failed: crossings,
+   drc, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failure
+     - Cause and repair
+   * - ``crossings``, 12 of 13
+     - in capture, the first stages of the TAP reset and MBIST start
+       synchronizers (``u_reset_sync.u_stage1``, ``u_start_sync.u_stage1``)
+       feed a second flip-flop, the next cell of their chain
+       (bank 8's and bank 9's collar registers)
+     - capture no longer holds the scan enable, so the scan paths are live
+       there. The path is selected only while the scan enable is high, when
+       the first stage takes its own scan input, and the TCK-domain sources
+       are constant through a scan test. A ``[[crossing]]`` entry of scheme
+       ``other`` for capture, with that reason (``8e62ad8``); func, mbist
+       and shift judge both synchronizers in full
+   * - ``electrical``, 35 of 37
+     - capacitance in capture: ``fanout33964/X`` 340.3 fF and
+       ``fanout33925/X`` 321.2 fF at slow, 305.4 fF at typical, against
+       300 fF (``sg13g2_buf_1`` on the scan enable tree)
+     - the scan enable nets switch in capture and are constant in func,
+       where every post-route session judged them. A third trim pass in
+       capture (``dd419f2``, ``make trim3``)
+   * - ``drc``, 3 of 4
+     - ``AFil.g2``: the 800 um window at (2000,1600;2800,2400) under 25%
+       Activ
+     - the window takes in a fifth of the empty keep-out, three SRAMs and
+       rows whose gaps hold only ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
+       so the stream's Activ fill found no room there (23.3% counted on the
+       GDS). The finish fills the rows again with the larger fill cells
+       first (``877dbb2``); streamed outside the build, the window had
+       26.6%
+
+Every other check passed, among them ``slack`` (78 of 78: setup at slow
++0.034 ns in func and mbist on lane 0's phase loop, typical +0.658 ns, fast
++0.918 ns, hold +0.037 ns at least, at fast), ``lvs`` (25 of 25), ``rtl``
+(7 of 7), ``equiv`` (6 of 6), ``gatesim`` (24 of 24), ``antenna``,
+``routing``, ``clocks``, ``ir`` (0.51%) and ``power`` (102.8 mW).
+
+Sign-off of release 1.2
+-----------------------
+
+The third batch ran as the first, in the clone under ``/work`` at
+``656957c`` with the third run's build folder, from 15:22 to 15:58; the
+memory BIST power case ran beside it without ``--record``. It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lipari_demod: 29 passed; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+``record`` is not applicable because the run wrote this layout's figures to ``runs/signoff.csv`` (setup at slow +0.034032 ns, hold +0.036712 ns at fast in capture, 102.837 mW, 4,933,837 um of wire, 1,401,464 um2 of cells, 19,516 excepted endpoints), which the release commit holds. ``lock`` passed (the locked limits equal the project's copy), and every other check passed: ``slack`` 78 of 78 (setup at slow +0.034 ns in func and mbist, typical +0.658 ns, fast +0.918 ns; shift and capture +0.217 ns at slow, the reset's maximum delay; hold +0.037 ns at least), ``electrical`` 37 of 37, ``crossings`` 14 of 14, ``grid`` 11 of 11, ``drc`` 3 of 3 (591 rules with density, extra rules not run), ``lvs`` 25 of 25, ``rtl`` 7 of 7, ``equiv`` 6 of 6, ``gatesim`` 24 of 24, ``bench`` 17 of 17, ``coverage`` (98.54% lines, 96.15% branches), ``mutants`` (29 of 30 and 18 of 20), ``power`` (102.8 mW) and ``ir`` (0.51% on VSS, 0.44% on VDD).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make strict-antenna``
+     - ``STRICT_ANTENNA PASS: 0 markers``, 41.0 min at 8 threads
+   * - ``make handoff``
+     - ``HANDOFF PASS: 14 views``
+   * - ``make scan-shift``
+     - ``SCAN_SHIFT PASS``: 16 chains of 640 to 641 flops flushed on the
+       final netlist, the self-test's broken chains caught
+   * - ``make xcheck``
+     - 4 of 4 passed
+   * - ``make check-layout``
+     - all passed: 1,360 hold buffers, 1.62% of the cell area; scan wire
+       share 4.31% (212,687 of 4,933,837 um); port register skew at slow
+       0.010 ns (sample), 0.013 ns (soft-bit), 1.032 ns (JTAG); 16 chains
+       of 640 to 641 flops; utilization 54.00% placed, 57.87% routed; the
+       scan enable timed on all 10,655 pins, setup +11.074 ns at slow and
+       hold +0.481 ns at fast
+   * - ``make check-keepout``
+     - ``PASS only the top-metal straps inside the keep-out`` (TopMetal1
+       27,126.5 um2, TopMetal2 26,083.2 um2, TopVia2 285.1 um2)
+   * - ``make clock-tree-report``
+     - core register skew 0.261 ns at slow on the tree stage's placement
+       estimates (passes)
+   * - ``make clock-tree-report-routed``
+     - **fails**: core register skew 0.781 ns at slow (3.873 to 4.653 ns)
+       against 0.40 ns, on the third trim pass's database with its
+       extraction; passes at fast. The item stays in ``signoff/pending``
+   * - ``make signoff-ir-mbist``
+     - ``ir`` and ``power`` pass: 0.55% on VSS and 0.45% on VDD at 112.7 mW
+   * - ``make congestion-map``, ``make layout-render``
+     - written; ``runs/lipari_layout.png`` is this run's layout picture
+
+``make signoff`` therefore ends with an error while the routed skew misses
+its target, as in release 1.1.
 
 Not run
 -------
 
-The third run's stages after the skew stage (the two trim passes, the
-antenna stage, the finish stage and the GDS), the sign-off batch and the
-project's own scripts on the final database. The layout of the repaired RTL
-is therefore not signed off. The third run's databases are kept in its
-build folder.
+The kit's extra DRC rules (left out of the sign-off configuration at this
+size), and ``make signoff`` from an empty build folder at the release
+commit: the layout was built stage by stage, and the stages after the
+second trim pass were built again at the commits named above. The first
+two runs' databases are not used.

@@ -43,3 +43,6 @@ repair3_route,detailed route of the repaired RTL with the settings repair (1f1df
 repair3_eco,post-route ECO of the third repair run (func at slow and fast),,,2508.48 x 2109.24,5.291,,,-0.477,-0.477,-3.536,+0.031,0 (router),repair_layout.rst
 repair3_touchup,post-route touch-up of the third repair run (func at slow and fast),,,2508.48 x 2109.24,5.291,,,-0.266,-0.266,-1.017,+0.032,0 (router),repair_layout.rst
 repair3_skew,skew stage of the third repair run (a63fdd0; func at slow and fast),,,2508.48 x 2109.24,5.291,,,+0.035,+0.035,0.000,+0.006,0 (router),repair_layout.rst
+repair3_trim,two trim passes of the third repair run (0562d33; func at slow and fast),,,2508.48 x 2109.24,5.291,,,+0.036,+0.036,0.000,+0.006,0 (router),repair_layout.rst
+repair3_antenna,antenna stage of the third repair run (func at slow and fast),,,2508.48 x 2109.24,5.291,,,+0.034,+0.034,0.000,+0.037,0 (router),repair_layout.rst
+release_1_2,sign-off of the third repair run after the capture trim pass and the refill (656957c; SIGNOFF PASS; release 1.2),83032,1401464,2508.48 x 2109.24,5.291,57.87,,+0.034,+0.034,0.000,+0.037,0,repair_layout.rst

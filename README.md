@@ -10,7 +10,7 @@ IEEE 1149.1 TAP.
 
 ![Current layout](runs/lipari_layout.png)
 
-The picture is the GDS of release 1.1 with seal ring and fill, drawn by
+The picture is the GDS of release 1.2 with seal ring and fill, drawn by
 `make layout-render` (`scripts/layout_render.py`) in the release run.
 
 The specification (`doc/plan.rst`), interface, integration notes, test
@@ -19,46 +19,41 @@ records and layout pictures in `runs/`.
 
 ## Targets and results
 
-The figures are from the release 1.1 run ([record](runs/release_1_1.rst)):
-`make signoff` from a clean checkout, its stages through the skew stage at
-`f829a21` and the antenna stage, GDS and batch at `10f5770` (equal stage
-keys), judged again by `make signoff` at the release commit `08764af`.
-`runs/signoff.csv` holds its sign-off figures. The RTL, the capture
-constraints and the fill have been repaired since (Repairs after release 1.1,
-below). The layout of the repaired RTL is not finished, so a figure below is
-release 1.1's unless the row names the repair run
-([record](runs/repair_layout.rst)).
+The figures are from the release 1.2 run ([record](runs/repair_layout.rst),
+third run): the layout of the repaired RTL, built stage by stage in one build
+folder, with every stage key equal to that of `656957c`, and its sign-off
+batch at that commit. `runs/signoff.csv` holds its sign-off figures.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | met, +0.013 ns in func and mbist (lane 0's phase loop), with one leaf of lane 0's FIR clocked 0.029 ns later by name ([post-route stages](runs/post_route_history.rst)). Typical +0.720 ns, fast +0.936 ns | sign-off `slack` |
-| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.047 ns at least (fast) | sign-off `slack` |
-| Scan shift and capture at 25 MHz | met | setup +2.136 ns at slow. Hold at fast +0.051 ns (shift) and +0.047 ns (capture) | sign-off `slack` |
+| Core clock at slow 1.08 V, 125 C, 5% OCV | 8.68 ns, WNS >= 0 | met, +0.034 ns in func and mbist (lane 0's phase loop, `factor_i[1]` to `error_i[8]`), with seven clock leaves delayed by name ([repair run](runs/repair_layout.rst)). Typical +0.658 ns, fast +0.918 ns | sign-off `slack` |
+| Hold, every mode, every corner | >= 0 | met in all 12 mode and corner pairs, +0.037 ns at least (fast, at an SRAM data input of pilot bank 0, in func, mbist and capture) | sign-off `slack` |
+| Scan shift and capture at 25 MHz | met | setup +0.217 ns at slow (the reset's maximum delay from `rst_n`). Hold at fast +0.041 ns (shift) and +0.037 ns (capture) | sign-off `slack` |
 | Drain of a 16QAM slot after its strobe | 23,040 cycles (200 us) | 16,393 cycles | bench `workload` |
-| March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled (5,128 from BIST enable to done) | bench `mbist` |
-| Cells | about 53,000 logic cells, sign-off ceiling 64,000 | 54,488 logic cells (113,412 with synthesis buffers), 82,585 standard cells placed and routed | sign-off `size`, `placement` |
-| Utilization at global placement, before the clock tree | 53% +-1 | 53.82%. Routed 57.70% with the tree, repair, hold buffers and diodes (reported, not judged) | `make check-layout`, sign-off `placement` |
-| Core register skew at slow (specification, Clock trees) | 0.40 ns | **missed**, 0.700 ns routed and extracted, after five attempts (Status, below). 0.329 ns at the tree stage with placement estimates | `make clock-tree-report-routed`, `make clock-tree-report` |
+| March C- on all 12 macros | 12,000 cycles | 5,181 cycles polled | bench `mbist` |
+| Cells | about 53,000 logic cells, sign-off ceiling 64,000 | 54,810 logic cells (114,068 with synthesis buffers), 83,032 standard cells placed and routed | sign-off `size`, `placement` |
+| Utilization at global placement, before the clock tree | 53% +-1 | 54.00%. Routed 57.87% with the tree, repair, hold buffers and diodes (reported, not judged) | `make check-layout`, sign-off `placement` |
+| Core register skew at slow (specification, Clock trees) | 0.40 ns | **missed**, 0.781 ns routed and extracted. Five attempts on earlier layouts did not meet it (Status, below) | `make clock-tree-report-routed`, `make clock-tree-report` |
 | Core aspect ratio, die | at most 1.2, die at most 10,145,254 um2 | 1.19. Core 2,508.48 x 2,109.24 um, die 3,388.80 x 2,993.76 um (10,145,254 um2), fixed by the outline of the frozen RTL | sign-off `goals`, `make check-layout` |
-| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | **missed** in release 1.1: 501.6 um square with no cell, but fill bands on Activ, GatPoly and Metal2 inside it along its west and south sides (their width and area were written only to that run's log, which is not kept), and, with the same floorplan, the NWell and pSD of the fill cells that end the rows reach 0.24 um into its west side. The repaired flow leaves it empty: on a GDS of the first repair run's routed database only the straps are inside, and the kit's density rules pass | `make check-keepout`, `make check-layout` |
-| Scan enable change between shift and capture | scan input budget, 16 ns in, setup and hold | **missed** in release 1.1: timed in no mode. The repaired capture constraints time it: +11.210 ns setup at slow and +0.421 ns hold at fast on all 10,655 pins of the third repair run's routed database, before its ECO | `make check-floorplan`, `make check-layout`, sign-off `slack` |
+| Keep-out, a fifth of the core width, northeast | no cell, only top-metal straps | met: 501.6 um square with no cell, and on the final GDS no shape inside but the TopMetal1 and TopMetal2 straps; the kit's density rules pass. Release 1.1 had fill inside it (Repairs in release 1.2, below) | `make check-keepout`, `make check-layout`, sign-off `drc` |
+| Scan enable change between shift and capture | scan input budget, 16 ns in, setup and hold | met: timed in capture on all 10,655 scan enable pins, setup +11.074 ns at slow and hold +0.481 ns at fast with the final extraction. Release 1.1 timed it in no mode | `make check-floorplan`, `make check-layout`, sign-off `slack` |
 | Pads | 78, sides as specified | 54 signal and 24 supply pads on their sides | `make check-layout` |
-| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.914 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
-| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run, on the repaired RTL (`make ci` at `42e70a1`). Release 1.1's RTL fails the `lead` run (lost status record, shared settings) | sign-off `bench` |
+| Signal layers | Metal1 to TopMetal1 | Metal2 to Metal5 routed (4.934 m), no signal above ([first route](runs/route_first.rst)) | sign-off `routing` |
+| Bench runs on the RTL | all pass | 17 of 17 items, 12 runs including the memory BIST fault run, on the repaired RTL. Release 1.1's RTL fails the `lead` run (lost status record, shared settings) | sign-off `bench` |
 | Bench runs on the synthesized and the final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Final netlist against the synthesized one, and against the RTL | equal | pass, 6 of 6 and 7 of 7 items | sign-off `equiv`, `rtl` |
 | Structure and clock-domain crossings | clean | pass, every crossing listed | sign-off `structure`, `crossings` |
-| Line and branch coverage | 90% | 98.54% lines, 96.04% branches | sign-off `coverage` |
+| Line and branch coverage | 90% | 98.54% lines, 96.15% branches | sign-off `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 (one equivalent) and 18 of 20 | sign-off `mutants` |
-| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | 0.49% at 102.1 mW (slot-end peak), 0.54% at 112.2 mW (memory BIST, the heavier case) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
-| Scan chains | 16 within 2% | 16 chains of 633 to 634 flops (0.16%), one lockup latch, all flushed on the final netlist with the hand-off chain description | `make scan-shift`, `make check-layout` |
-| Scan wire share | under 5% | 4.12% (202,600 of 4,913,912 um) | `make check-layout` |
-| Hold buffers | under 8% of cell area | 1,295 buffers, 1.54% | `make check-layout` |
-| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner. Spread within a port at slow 0.009 ns (sample), 0.009 ns (soft-bit), 0.932 ns (JTAG) | sign-off `clocks`, `make check-layout` |
-| Clock pin slew | 150 ps at typical | 67 ps at most | sign-off `clocks` |
+| Static IR drop, slot-end peak and memory BIST | 1.6% at simulated power | 0.51% at 102.8 mW (slot-end peak), 0.55% at 112.7 mW (memory BIST, the heavier case) | sign-off `power`, `ir`, `make signoff-ir-mbist` |
+| Scan chains | 16 within 2% | 16 chains of 640 to 641 flops (0.16%), one lockup latch, all flushed on the final netlist with the hand-off chain description | `make scan-shift`, `make check-layout` |
+| Scan wire share | under 5% | 4.31% (212,687 of 4,933,837 um) | `make check-layout` |
+| Hold buffers | under 8% of cell area | 1,360 buffers, 1.62% | `make check-layout` |
+| Port register skew | 3% of the period or 500 ps (with macros) | sign-off port skew passes at every corner. Spread within a port at slow 0.010 ns (sample), 0.013 ns (soft-bit), 1.032 ns (JTAG) | sign-off `clocks`, `make check-layout` |
+| Clock pin slew | 150 ps at typical | 134 ps at most (a status synchronizer on the TCK tree) | sign-off `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, 37 of 37 items | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass, with no short, open or router marker | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)). 4 gates (200.4 to 233.5) on the clean rebuild's GDS before that stage ([strict antenna](runs/strict_antenna.rst)) | `make strict-antenna` |
+| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (extra rules not run). LVS 25 of 25 items | sign-off `drc`, `lvs` |
 
 ## Status
@@ -68,32 +63,21 @@ Closed: the specification, interface, bit-exact reference model, full RTL at
 RTL freeze table lists) and bench, the physical flow to the GDS with seal ring
 and fill, the antenna stage and the strict antenna reading, the hand-off
 views, the scan shift simulation of the final netlist, release 1.0 with its
-sign-off, a clean rebuild with SIGNOFF PASS, and release 1.1.
+sign-off, a clean rebuild with SIGNOFF PASS, release 1.1, and release 1.2,
+the layout of the repaired RTL, with SIGNOFF PASS.
 
 Open, with details in [status](doc/status.rst):
 
-- The layout of the repaired RTL ([repair run](runs/repair_layout.rst)).
-  The settings repair changes the RTL again, so a third run lays the chip
-  out from synthesis at `1f1df97` with all five repairs. Its global route
-  runs without the router's pin access, whose update stopped the setup
-  repair there on this netlist. The run has built every stage through the
-  skew stage: the touch-up leaves setup at slow at -0.266 ns on 9
-  endpoints, and the skew stage's seven entries (`a63fdd0`, chosen with
-  `scripts/skew_probe.tcl`) take it to +0.035 ns, extracted, with hold met
-  at every corner (+0.006 ns at fast). The trim, the antenna stage, the
-  GDS, the sign-off and the project's own scripts on the final database are
-  still to run, so the repairs are not in a signed-off layout. Release 1.1 keeps the five faults
-  that they mend (Repairs after release 1.1, below).
-
-- The routed core register skew misses its target after five attempts: the
+- The routed core register skew misses its target: 0.781 ns at slow in
+  release 1.2 against 0.40 ns. Five attempts on earlier layouts missed it: the
   balance through the clock gates ([tree](runs/clock_tree_balance.rst)), a
   routed-tree balance on estimates ([touch-up](runs/post_route_touchup.rst)),
   master swaps on the extraction ([swaps](runs/routed_clock_balance.rst)),
   clock nets on Metal4 and Metal5 ([layers](runs/clock_route_layers.rst)) and
   a bound on the tree's net length ([bound](runs/clock_net_bound.rst)).
-- 311 SRAM inputs still have their diode or driver joined above Metal2
-  (traced at 61.3 or less against 200), so the antenna stage's first rule is
-  not met for them ([antenna stage](runs/antenna_stage.rst)).
+- 302 SRAM inputs still have their diode or driver joined above Metal2
+  (traced at 47.8 or less against 200), so the antenna stage's first
+  rule is not met for them ([antenna stage](runs/antenna_stage.rst)).
 - The setup margin at slow is thin against the specified 0.26 ns setup
   uncertainty and 5% OCV.
 - Signals use Metal2 to Metal5 only ([first route](runs/route_first.rst)),
@@ -106,10 +90,11 @@ Open, with details in [status](doc/status.rst):
   bursts, scan shift is simulated without delays, and a redundant soft-bit
   gate is left in the RTL.
 
-## Repairs after release 1.1
+## Repairs in release 1.2
 
-The RTL, constraints and flow on `main` mend five faults of release 1.1. Each
-has a test that fails on release 1.1's sources and passes on the repair:
+Release 1.2 mends five faults of release 1.1 in its RTL, constraints and
+flow. Each has a test that fails on release 1.1's sources and passes on the
+repair:
 
 - A strobe is taken only while the status queue can keep the record of the
   slot that it ends; otherwise it is ignored and counted in status word 2
@@ -126,8 +111,8 @@ has a test that fails on release 1.1's sources and passes on the repair:
   lanes keep one symbol every four cycles (4.36 before). The design at two
   lanes is unchanged. Output unit bench at three lanes.
 - Capture no longer holds `sample_valid`, so the scan enable's change between
-  shift and capture is timed from its pad to all 10,574 scan enable pins, and
-  the tree stage's hold repair puts three delay cells before the enable gate.
+  shift and capture is timed from its pad to all 10,655 scan enable pins,
+  and the tree stage's hold repair puts delay cells before the enable gate.
   `scripts/check_scan_enable.tcl` in `make check-floorplan` and `make
   check-layout`.
 - Fill stays out of the keep-out: the Metal2 fill square is larger so the
@@ -136,8 +121,41 @@ has a test that fails on release 1.1's sources and passes on the repair:
   it. `make check-keepout` on the final GDS.
 
 Users of release 1.1 should keep `MIN_SLOT` at or above 4,096 words, which
-avoids the lost record and the shared settings, and read the integration notes (Open items) for its
-scan enable and keep-out.
+avoids the lost record and the shared settings, and read the integration
+notes (Open items) for its scan enable and keep-out.
+
+## Release 1.2
+
+Release 1.2 (tag `v1.2`) is the layout of the repaired RTL
+([record](runs/repair_layout.rst), third run). It was laid out once, from
+synthesis, in one build folder, with the stages after the skew stage built
+again at the commits that the record names: the global route runs without the router's
+pin access, whose update stopped the setup repair there on this netlist; the
+touch-up takes the ECO's chains of single-load rebuffers out
+(`flow/unchain.tcl`); the skew stage's seven entries were chosen on this
+layout with `scripts/skew_probe.tcl`; the trim takes out a new SRAM pin
+buffer that finds no room while its pin is within the limit; a third trim
+pass judges the scan enable nets in capture, where they switch
+(`make trim3`); and the finish fills the rows with the larger fill cells
+first, for the Activ density of the windows beside the empty keep-out. The
+capture mode's crossings entry for the TAP reset and MBIST start
+synchronizers gives its reason in the sign-off configuration. The first
+sign-off batch on this layout failed on those three items, and each repair
+follows from its failure ([record](runs/repair_layout.rst)). `make -k
+SIGNOFF="signoff run signoff/lipari_demod.toml --record"` with the sign-off
+batch's targets, on that build folder at `656957c` (equal stage keys, so
+no stage was rebuilt), printed:
+
+    SIGNOFF PASS lipari_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own target for the routed core register skew is missed
+(0.781 ns at slow against 0.40 ns) and is kept in `signoff/pending`. The
+sign-off command passes, but the chip does not meet every target of its
+specification. Setup and hold, timed with the routed clocks at every corner,
+pass.
+
+The skew entries of release 1.1 name nets of a netlist that is no longer
+built; `flow/useful_skew.tcl` at `08764af` (tag `v1.1`) holds them.
 
 ## Release 1.1
 
@@ -201,12 +219,14 @@ on the synthesized netlist and `signoff run --early` on the placed database.
 | `make bench` | runs the top-level bench locally (`tb/run.sh`) |
 | `make units` | runs the unit benches under `tests/` |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `skew`, `trim`, `trim2`, `antenna`, `finish` | the physical flow, one database per stage in `build/flow/` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `skew`, `trim`, `trim2`, `antenna`, `trim3`, `finish` | the physical flow, one database per stage in `build/flow/` |
 | `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`). In this and the later post-route stages, the steps that only read the database (the extraction at each corner, the reports) run side by side, each into its own log |
 | `make touchup` | the post-route touch-up after the ECO's antenna rounds, with the setup repair's rebuffer chains taken out before and after its own setup repair (`flow/unchain.tcl`) (`build/flow/9_touchup.odb`) |
 | `make skew` | clock leaves delayed by name on the touch-up's routed database, each entry with its reason (`flow/useful_skew.tcl`), then routing, antennas and reports (`build/flow/9_skew.odb`) |
 | `make trim`, `make trim2` | the two passes of the post-route trim after the skew stage: sizing on the extracted wires, the last SRAM input and slew buffers, routing and antennas (`build/flow/9_trim.odb`, `9_trim2.odb`) |
 | `make antenna` | the post-route antenna stage after the second trim pass: diodes joined at or below the metal that collects the antenna area, the slew, capacitance and hold repairs they need, and a trace of the result (`build/flow/9_antenna.odb`, `9_antenna_trace.rpt`) |
+| `make trim3` | the trim's edits judged in capture, where the scan enable nets switch: nets over their slew or capacitance limit there buffered beside the driver, then routing, antennas and reports (`build/flow/9_trim3.odb`) |
+| `make finish` | fills the rows again with the larger fill cells first, for the Activ density beside the empty keep-out, takes out the fill cells at the keep-out's edge, and writes the final database, DEF and netlist (`build/flow/final/`) |
 | `make strict-antenna` | the strict antenna reading of the final GDS (`scripts/strict_antenna.py`), the kit's antenna deck without credit for diffusion joined above the layer judged. It fails on any marker |
 | `scripts/skew_probe.tcl` | run by hand (command in its header): the clock leaves on which setup misses end at slow, with each leaf's room for a later clock, from which the skew stage's entries are chosen |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
@@ -215,7 +235,7 @@ on the synthesized netlist and `signoff run --early` on the placed database.
 | `make check-keepout` | fails on any shape inside the keep-out of the final GDS other than the TopMetal1 and TopMetal2 straps (`scripts/check_keepout_gds.py`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, the constraints of every mode, the scan chain description and a manifest in `build/flow/handoff/`. It fails on a missing or empty view |
 | `make clock-tree-report` | skew and insertion delay of each clock tree at slow and fast on the tree stage's database (`build/flow/clock_tree_*.rpt`). `CLOCK_ODB` with `CLOCK_SPEF` names another database and its extraction, or with `CLOCK_GUIDE` a global-routed database and its guides |
-| `make clock-tree-report-routed` | the same on the antenna stage's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
+| `make clock-tree-report-routed` | the same on the third trim pass's routed database with its extraction (`build/flow/clock_tree_routed_*.rpt`) |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets, and fails on a scan enable pin without setup and hold checks in capture (`scripts/check_scan_enable.tcl`) |
 | `make check-layout` | hold buffers, scan wire share, port register skew and the floorplan items on the final database, and the utilization on the stitched database (the routed figure reported beside it); the scan enable's worst setup and hold slack in capture at slow and fast with the extracted wires |
 | `make scan-shift` | flushes patterns through all 16 chains of the final netlist with the chain description, and checks that no macro enable toggles during shift (Icarus) |
