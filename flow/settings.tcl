@@ -16,7 +16,9 @@ set ring_gap 120.0
 
 # Power grid
 set grid_ring_width 10.0
-set grid_ring_spacing 4.0
+# Ring spacing on TopMetal1 and TopMetal2: the 10 um rings are wide lines, beside which TopMetal2 keeps 5.0 um over runs
+# above 50 um (TM2.bR)
+set grid_ring_spacing {4.0 5.0}
 set grid_ring_offset 8.0
 set pad_strap_width 28.0
 set pad_strap_min_width 8.0
