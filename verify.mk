@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/lipari_demod.toml
 
-.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout check-keepout layout-render
+.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout check-keepout topmetal2 layout-render
 
 # Test command of CI
 ci: signoff-function units xcheck check-floorplan signoff-size signoff-early
@@ -27,6 +27,7 @@ units:
 	bash tests/output/run.sh
 	bash tests/test_ctrl/run.sh
 	bash tests/chain_table/run.sh
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/topmetal2/run.sh
 
 xcheck:
 	bash tests/xcheck/run.sh
@@ -36,7 +37,7 @@ xcheck:
 # target fails at the end if any did.
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist strict-antenna scan-shift xcheck check-layout check-keepout clock-tree-report clock-tree-report-routed congestion-map layout-render
+	$(MAKE) -k -j 6 handoff signoff-full signoff-ir-mbist strict-antenna scan-shift xcheck check-layout check-keepout topmetal2 clock-tree-report clock-tree-report-routed congestion-map layout-render
 
 signoff-full: finish gds
 	$(SIGNOFF) -j 8 --out build/signoff/full
@@ -61,6 +62,10 @@ check-layout: finish
 # Shapes inside the keep-out on the final GDS, where only the top-metal straps may be
 check-keepout: gds
 	$(PYTHON_EXE) scripts/check_keepout_gds.py $(FLOW_BUILD)/final/final.gds --def $(FLOW_BUILD)/final/final.def 2>&1 | tee $(FLOW_BUILD)/check_keepout.log
+
+# TopMetal2 space beside wide lines (TM2.bR), which the sign-off's rule deck leaves out, on the final GDS
+topmetal2: gds
+	python3 scripts/topmetal2_wide_space.py $(FLOW_BUILD)/final/final.gds --top lipari_demod --out $(FLOW_BUILD)/topmetal2 --threads 4 2>&1 | tee $(FLOW_BUILD)/topmetal2.log
 
 # Render of the final GDS as it is, with cells, macros, pads and routing
 layout-render: gds
