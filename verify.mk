@@ -2,10 +2,10 @@
 
 SIGNOFF := signoff run signoff/lipari_demod.toml
 
-.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout check-keepout topmetal2 layout-render
+.PHONY: ci vectors bench units xcheck signoff-function signoff-size signoff signoff-full signoff-ir-mbist scan-shift check-layout check-keepout topmetal2 topmetal2-grid layout-render
 
 # Test command of CI
-ci: signoff-function units xcheck check-floorplan signoff-size signoff-early
+ci: signoff-function units xcheck check-floorplan topmetal2-grid signoff-size signoff-early
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
@@ -66,6 +66,16 @@ check-keepout: gds
 # TopMetal2 space beside wide lines (TM2.bR), which the sign-off's rule deck leaves out, on the final GDS
 topmetal2: gds
 	python3 scripts/topmetal2_wide_space.py $(FLOW_BUILD)/final/final.gds --top lipari_demod --out $(FLOW_BUILD)/topmetal2 --threads 4 2>&1 | tee $(FLOW_BUILD)/topmetal2.log
+
+# The same check on the power grid stage, streamed with the cells' LEF abstracts: the grid's rings, straps and pad
+# fingers are judged before placement
+GRID_LEFS = $(platform)/lef/sg13g2_tech.lef $(platform)/lef/sg13g2_stdcell.lef $(platform)/lef/sg13g2_io.lef \
+    $(platform)/lef/bondpad_70x70.lef $(sram_kit)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(sram_kit)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+topmetal2-grid: pdn
+	DEF_ODB=$(FLOW_BUILD)/4_pdn.odb DEF_OUT=$(FLOW_BUILD)/topmetal2_grid.def $(OPENROAD) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/grid_gds.py $(FLOW_BUILD)/topmetal2_grid.def $(FLOW_BUILD)/topmetal2_grid.gds $(GRID_LEFS)
+	python3 scripts/topmetal2_wide_space.py $(FLOW_BUILD)/topmetal2_grid.gds --top lipari_demod --out $(FLOW_BUILD)/topmetal2_grid --threads 4 2>&1 | tee $(FLOW_BUILD)/topmetal2_grid.log
 
 # Render of the final GDS as it is, with cells, macros, pads and routing
 layout-render: gds
