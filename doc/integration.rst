@@ -265,6 +265,14 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
        in the same way
      - 0.781 ns at slow (3.873 to 4.653 ns); within the setup figures above in
        the same way
+   * - TopMetal2 space beside wide lines (the kit's design rules, 5.25,
+       TM2.bR; the sign-off's rule deck does not check it)
+     - 2 markers: the 10 um VDD and VSS rings on TopMetal2 stand 4.0 um
+       apart along the south and north sides
+     - as release 1.0
+     - as release 1.0, at (1694.40, 422.26) and (1694.40, 2571.50). The
+       grid after release 1.2 keeps 5.0 um between them; no release has it
+       yet
    * - DRC extra rules
      - not run on the release GDS
      - not run on the release GDS

@@ -490,7 +490,11 @@ All figures are at the slow corner (1.08 V, 125 C) with 5% late derate and
 Power grid
 ----------
 
-Core pads feed a core ring on TopMetal1 and TopMetal2. TopMetal1 straps run
+Core pads feed a core ring on TopMetal1 and TopMetal2, 10 um wide, VSS inside
+and VDD outside, 8 um outside the core. The rings are 4.0 um apart on
+TopMetal1 and 5.0 um apart on TopMetal2, where the kit's design rules (5.25,
+TM2.bR) ask 5.0 um beside a line wider than 5.0 um over a run of more than
+50 um. TopMetal1 straps run
 vertically and TopMetal2 straps horizontally. Metal5 straps cross the SRAMs'
 Metal4 supply pins and are joined to TopMetal1, and the Metal1 rails are
 joined to TopMetal1 between the macros. The static drop limit is 2% at 1.25

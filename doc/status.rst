@@ -3,8 +3,9 @@ Status
 
 The current layout of Lipari-DEMOD is release 1.2, the layout of the
 repaired RTL, laid out once from synthesis (``runs/repair_layout.rst``, third
-run). The sign-off command passes it, and the project's own routed skew
-target is missed. Release 1.1 (``runs/release_1_1.rst``) keeps five faults
+run). The sign-off command passes it; the project's own routed skew target
+is missed, and its GDS breaks the kit's TopMetal2 rule TM2.bR twice, which
+the grid now mends in a layout not yet rebuilt (below). Release 1.1 (``runs/release_1_1.rst``) keeps five faults
 that release 1.2 mends.
 
 Closed
@@ -47,6 +48,26 @@ Open items
 
 The items below are open on the current layout, in the design or in its
 tests.
+
+TopMetal2 ring spacing (TM2.bR)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Known issue ``lipari_demod:drc:rule/TM2.bR``. The kit's design rules (5.25)
+ask 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of
+more than 50 um. In release 1.2 the 10 um VDD and VSS rings on TopMetal2 are
+4.0 um apart along the south and north sides, which breaks the rule twice, at
+(1694.40, 422.26) and (1694.40, 2571.50). The sign-off command's ``drc`` does
+not check the rule, and the kit's own table for it reports nothing even on
+two 10 um lines 4.0 um apart (``runs/topmetal2_rings.rst``), so the project
+checks it with its own deck (``make topmetal2`` on the final GDS, ``make
+topmetal2-grid`` on the power grid stage).
+
+The grid at ``2896d19`` keeps 4.0 um between the TopMetal1 rings and 5.0 um
+between the TopMetal2 rings; ``make topmetal2-grid`` finds the two markers on
+the grid stage of ``a127f99`` and none on that of the repair. The layout of
+the repaired grid has not been built to the final GDS, so ``make topmetal2``
+has not been run on it and it has no sign-off. Release 1.2 keeps the two
+markers.
 
 Routed core register skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,97 @@
+TopMetal2 ring spacing (TM2.bR)
+===============================
+
+Rule
+----
+
+The kit's design rules (section 5.25, TopMetal2) hold a recommended rule,
+TM2.bR: the space between TopMetal2 lines is at least 5.0 um where at least
+one of them is wider than 5.0 um and their parallel run is more than 50.0 um.
+The sign-off command's rule deck does not check it: its ``drc`` item passes
+the release 1.2 GDS with 0 markers on 591 rules.
+
+Finding on release 1.2
+----------------------
+
+The core ring is 10 um wide on TopMetal1 (the west and east sides) and on
+TopMetal2 (the south and north sides), VSS inside and VDD outside. In release
+1.2 both pairs stood 4.0 um apart (``grid_ring_spacing`` 4.0). On TopMetal2
+that is a wide line beside another for the whole side, 2,572.48 um, so TM2.bR
+is broken twice, once on each side:
+
+.. code-block:: text
+
+   lipari_demod:drc:rule/TM2.bR: 2 of 'Min. space beside a line wider than
+   5.0 um, over a run of more than 50.0 um, is 5.0 um'
+   at (1694.40, 422.26) and (1694.40, 2571.50)
+
+Each marker is the centre of the 4.0 um gap: on the south side between the
+VDD ring (y 410.26 to 420.26 um) and the VSS ring (424.26 to 434.26 um), on
+the north side between VSS (2,559.50 to 2,569.50 um) and VDD (2,573.50 to
+2,583.50 um), both from x 408.16 to 2,980.64 um. TopMetal1 has no such rule
+(TM1.b, 1.64 um, is met).
+
+The check
+---------
+
+The kit's TopMetal2 table checks TM2.bR as the separation between the
+TopMetal2 drawing and its part wider than 5.0 um. With KLayout 0.30.8 that
+separation gives no marker when both layers come from one drawing: run through
+the kit's runner (``run_drc.py --table=topmetal2``, recommended rules on) on
+two 10 um lines 4.0 um apart over 200 um, the table logs ``Executing rule
+TM2.bR`` and reports nothing. The project therefore checks the rule with its
+own deck, ``scripts/topmetal2_wide_space.drc``: every TopMetal2 space or notch
+under 5.0 um with a parallel run of more than 50.0 um, kept where it touches a
+line wider than 5.0 um. ``scripts/topmetal2_wide_space.py`` runs it and fails
+on any marker, on a KLayout error or time-out, and on a report that is missing,
+unreadable or without the TM2.bR category.
+
+``tests/topmetal2/run.sh`` (in ``make units``, so in CI) runs it on five
+layouts that ``tests/cases/topmetal2/make_cases.py`` writes. It fails, with
+one marker each, on two 10 um lines 4.0 um apart over 200 um and on a 10 um
+line 4.0 um from a 4 um line over 200 um; it passes at 5.0 um, on a 40 um run
+and between two 5 um lines 2.0 um apart.
+
+``make topmetal2`` runs the check on the final GDS, in the sign-off batch.
+``make topmetal2-grid`` (in CI) runs it on the power grid stage: the stage's
+DEF streamed with the cells' LEF abstracts (``scripts/grid_gds.py``), so the
+rings, straps, pad fingers and their vias are judged before placement, and the
+pads' own TopMetal2 only as far as their abstracts show it.
+
+Repair
+------
+
+``grid_ring_spacing`` is now 4.0 um on TopMetal1 and 5.0 um on TopMetal2
+(``2896d19``). The outer VDD ring moves 1 um outwards on the south and north
+sides and the TopMetal1 rings grow by 1 um at their ends; the pad fingers
+follow the ring (one VDD pad on the west side and one on the east side get
+fingers of 14.32 and 17.41 um in place of 13.82 and 17.08 um, since the
+TopMetal1 rings they reach are longer). The core, the
+rows and the stripes are unchanged, and the ring stays 8 um outside the core.
+
+Readings
+--------
+
+``make topmetal2-grid``, on the grid stage of each commit, 2026-12-28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid stage
+     - TopMetal2 polygons
+     - TM2.bR markers
+   * - ``a127f99`` (release 1.2)
+     - 4,167
+     - 2, at (1694.40, 2571.50) and (1694.40, 422.26), the two of the finding
+   * - ``0261a07`` (the repair)
+     - 4,177
+     - 0
+
+What was not run
+----------------
+
+The grid change reruns every stage from placement on. The layout of the
+repair was being rebuilt from synthesis when this record was written and had
+not reached the final GDS, so ``make topmetal2`` has not been run on a final
+GDS with the repair, and that layout has no sign-off. Release 1.2's figures
+stay those of its layout, which keeps the two markers.

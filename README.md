@@ -53,8 +53,11 @@ batch at that commit. `runs/signoff.csv` holds its sign-off figures.
 | Clock pin slew | 150 ps at typical | 134 ps at most (a status synchronizer on the TCK tree) | sign-off `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, 37 of 37 items | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass, with no short, open or router marker | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
+| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)) | `make topmetal2` | the TopMetal2 space beside wide lines (TM2.bR), which the sign-off's rule deck leaves out, on the final GDS, with the project's deck `scripts/topmetal2_wide_space.drc` (`scripts/topmetal2_wide_space.py`). It fails on any marker |
+| `make topmetal2-grid` | the same check on the power grid stage, streamed to GDS with the cells' LEF abstracts (`scripts/grid_gds.py`) |
+| `make strict-antenna` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (extra rules not run). LVS 25 of 25 items | sign-off `drc`, `lvs` |
+| TopMetal2 space beside wide lines (the kit's design rules, 5.25, TM2.bR) | 5.0 um beside a line wider than 5.0 um over a run above 50 um | **missed** in release 1.2: 2 markers, where the 10 um VDD and VSS rings stand 4.0 um apart along the south and north sides. Repaired in the grid at `2896d19` (0 markers on its grid stage); the final GDS of the repair is not built yet (Status, below; [record](runs/topmetal2_rings.rst)) | `make topmetal2`, `make topmetal2-grid` |
 
 ## Status
 
@@ -65,6 +68,23 @@ and fill, the antenna stage and the strict antenna reading, the hand-off
 views, the scan shift simulation of the final netlist, release 1.0 with its
 sign-off, a clean rebuild with SIGNOFF PASS, release 1.1, and release 1.2,
 the layout of the repaired RTL, with SIGNOFF PASS.
+
+main is at the grid repair for TM2.bR (below), whose layout has not been
+rebuilt to the final GDS or signed off; every figure above is that of the
+release 1.2 layout (`a127f99`).
+
+### Known issues
+
+- `lipari_demod:drc:rule/TM2.bR`: the release 1.2 GDS breaks the kit's
+  TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run
+  of more than 50 um) twice, at (1694.40, 422.26) and (1694.40, 2571.50):
+  the 10 um VDD and VSS rings on TopMetal2 are 4.0 um apart along the south
+  and north sides. The sign-off command's `drc` does not check this rule.
+  The grid now keeps 5.0 um between the TopMetal2 rings (`2896d19`), and
+  `make topmetal2-grid` finds 0 markers on its grid stage; the layout of
+  that grid has not reached the final GDS, so `make topmetal2` has not been
+  run on it and release 1.2 keeps the two markers
+  ([record](runs/topmetal2_rings.rst)).
 
 Open, with details in [status](doc/status.rst):
 
@@ -210,14 +230,15 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command, run by CI, is `make ci`. It runs `signoff run
 signoff/lipari_demod.toml --only lock,design,bench,coverage,mutants`, the unit
 benches, the four-state reset simulation, the flow through global placement
-and chain stitching, the floorplan, chain and scan enable checks, the sign-off `size` check
+and chain stitching, the floorplan, chain and scan enable checks, the TopMetal2 wide-space check on the
+power grid stage (`make topmetal2-grid`), the sign-off `size` check
 on the synthesized netlist and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
 | `make vectors` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench` | runs the top-level bench locally (`tb/run.sh`) |
-| `make units` | runs the unit benches under `tests/` |
+| `make units` | runs the unit benches under `tests/`, and the TopMetal2 check on its test layouts (`tests/topmetal2/run.sh`) |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `droute`, `eco`, `touchup`, `skew`, `trim`, `trim2`, `antenna`, `trim3`, `finish` | the physical flow, one database per stage in `build/flow/` |
 | `make eco` | repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`build/flow/9_eco.odb`). In this and the later post-route stages, the steps that only read the database (the extraction at each corner, the reports) run side by side, each into its own log |
