@@ -91,7 +91,15 @@ What was not run
 ----------------
 
 The grid change reruns every stage from placement on. The layout of the
-repair was being rebuilt from synthesis when this record was written and had
-not reached the final GDS, so ``make topmetal2`` has not been run on a final
-GDS with the repair, and that layout has no sign-off. Release 1.2's figures
-stay those of its layout, which keeps the two markers.
+repair was rebuilt from synthesis in one build folder, with the flow inputs
+of ``2896d19``, from 10:44 UTC on 2026-12-28. When this record was written it
+had finished the stages through the skew stage (14:46) and was in the first
+trim pass; the trim passes, the antenna stage, the finish and the GDS had not
+run. The skew stage's own reports (the flow's, not the sign-off's) read setup
++0.035 ns at slow in func and mbist, +0.658 ns at typical and +0.918 ns at
+fast, and hold +0.046 ns at slow and +0.006 ns at fast, before the trim and
+antenna stages' hold repairs.
+
+So ``make topmetal2`` has not been run on a final GDS with the repair, and
+that layout has no sign-off. Release 1.2's figures stay those of its layout,
+which keeps the two markers.
