@@ -53,9 +53,7 @@ batch at that commit. `runs/signoff.csv` holds its sign-off figures.
 | Clock pin slew | 150 ps at typical | 134 ps at most (a status synchronizer on the TCK tree) | sign-off `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, 37 of 37 items | sign-off `electrical` |
 | Routing, antennas, placement, macros, grid | clean | pass, with no short, open or router marker | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
-| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)) | `make topmetal2` | the TopMetal2 space beside wide lines (TM2.bR), which the sign-off's rule deck leaves out, on the final GDS, with the project's deck `scripts/topmetal2_wide_space.drc` (`scripts/topmetal2_wide_space.py`). It fails on any marker |
-| `make topmetal2-grid` | the same check on the power grid stage, streamed to GDS with the cells' LEF abstracts (`scripts/grid_gds.py`) |
-| `make strict-antenna` |
+| Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (extra rules not run). LVS 25 of 25 items | sign-off `drc`, `lvs` |
 | TopMetal2 space beside wide lines (the kit's design rules, 5.25, TM2.bR) | 5.0 um beside a line wider than 5.0 um over a run above 50 um | **missed** in release 1.2: 2 markers, where the 10 um VDD and VSS rings stand 4.0 um apart along the south and north sides. Repaired in the grid at `2896d19` (0 markers on its grid stage); the final GDS of the repair is not built yet (Status, below; [record](runs/topmetal2_rings.rst)) | `make topmetal2`, `make topmetal2-grid` |
 
@@ -248,6 +246,8 @@ on the synthesized netlist and `signoff run --early` on the placed database.
 | `make antenna` | the post-route antenna stage after the second trim pass: diodes joined at or below the metal that collects the antenna area, the slew, capacitance and hold repairs they need, and a trace of the result (`build/flow/9_antenna.odb`, `9_antenna_trace.rpt`) |
 | `make trim3` | the trim's edits judged in capture, where the scan enable nets switch: nets over their slew or capacitance limit there buffered beside the driver, then routing, antennas and reports (`build/flow/9_trim3.odb`) |
 | `make finish` | fills the rows again with the larger fill cells first, for the Activ density beside the empty keep-out, takes out the fill cells at the keep-out's edge, and writes the final database, DEF and netlist (`build/flow/final/`) |
+| `make topmetal2` | the TopMetal2 space beside wide lines (TM2.bR), which the sign-off's rule deck leaves out, on the final GDS, with the project's deck `scripts/topmetal2_wide_space.drc` (`scripts/topmetal2_wide_space.py`). It fails on any marker |
+| `make topmetal2-grid` | the same check on the power grid stage, streamed to GDS with the cells' LEF abstracts (`scripts/grid_gds.py`) |
 | `make strict-antenna` | the strict antenna reading of the final GDS (`scripts/strict_antenna.py`), the kit's antenna deck without credit for diffusion joined above the layer judged. It fails on any marker |
 | `scripts/skew_probe.tcl` | run by hand (command in its header): the clock leaves on which setup misses end at slow, with each leaf's room for a later clock, from which the skew stage's entries are chosen |
 | `scripts/clock_estimate_error.tcl` | run by hand (command in its header): the error of placement estimates of the core registers' clock arrivals against the extraction, for several clock wire values |
