@@ -76,7 +76,8 @@ that figure.
      - 112.7 mW
      - 0.55% on VSS, 0.45% on VDD
 
-These figures are from the sign-off of the release 1.2 layout, at the
+These figures are from the sign-off of the release 1.3 layout (equal to
+those of release 1.2), at the
 typical corner, with all six VDD and six VSS pads feeding the grid over
 their TopMetal2 straps. The analysis is static with ideal supplies at the
 pads and leaves the pads' own current out.
@@ -228,8 +229,9 @@ The receiver must also expect these behaviours of the detector:
 Open items
 ----------
 
-These items are open in release 1.2, in its sign-off or in the project's own
-checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
+These items are open in release 1.3, in its sign-off or in the project's own
+checks (``signoff/pending``), or were open in an earlier release, with
+releases 1.0, 1.1 and 1.2 beside it.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +240,7 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
      - Release 1.0 (sign-off)
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - setup at the slow corner
      - misses by 0.020 ns on two endpoints (bank 1's collar write register in
        func, lane 0's FIR in mbist), so 115.2 MHz is not assured at 1.08 V
@@ -250,12 +253,14 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
      - met, +0.034 ns in func and mbist (lane 0's phase loop, ``factor_i[1]`` to ``error_i[8]``), with seven clock
        leaves delayed by name; typical +0.658 ns, fast +0.918 ns. The margin
        is thin in the same way
+     - as release 1.2
    * - slew, capacitance and fanout
      - 19 core pins over their slew limit at slow: one internal net at
        2.93 ns against 2.51 ns, ``A_BIST_EN`` of banks 8 and 9 at 1.25 ns
        against 1.00 ns, and 15 SRAM data, address and write-enable pins up
        to 0.66 ns against 0.60 ns; one buffer at 309 fF against 300 fF; four
        clock buffers with 16 loads against a fanout of 8
+     - met
      - met
      - met
    * - core register skew after routing
@@ -265,15 +270,18 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
        in the same way
      - 0.781 ns at slow (3.873 to 4.653 ns); within the setup figures above in
        the same way
+     - as release 1.2
    * - TopMetal2 space beside wide lines (the kit's design rules, 5.25,
        TM2.bR; the sign-off's rule deck does not check it)
-     - 2 markers: the 10 um VDD and VSS rings on TopMetal2 stand 4.0 um
-       apart along the south and north sides
+     - the 10 um VDD and VSS rings on TopMetal2 stand 4.0 um apart along
+       the south and north sides, with the ring settings and core of release
+       1.2 (the check was not run on this GDS)
      - as release 1.0
-     - as release 1.0, at (1694.40, 422.26) and (1694.40, 2571.50). The
-       grid after release 1.2 keeps 5.0 um between them; no release has it
-       yet
+     - 2 markers, at (1694.40, 422.26) and (1694.40, 2571.50), where the
+       rings stand 4.0 um apart
+     - met: 0 markers, the rings 5.0 um apart on TopMetal2
    * - DRC extra rules
+     - not run on the release GDS
      - not run on the release GDS
      - not run on the release GDS
      - not run on the release GDS
@@ -285,6 +293,7 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
        joined above Metal2, at ratios of 61.3 or less
      - 0 gates over the ratio of 200. 302 SRAM inputs have their diode joined above
        Metal2, at ratios of 47.8 or less
+     - as release 1.2
    * - status records with ``MIN_SLOT`` below 4,096 words
      - as release 1.1
      - a fifth slot that ends while four ended slots wait to leave loses its
@@ -293,6 +302,7 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
        releases
      - mended: such a strobe is ignored and counted in status word 2
        (interface, Slots and strobes)
+     - as release 1.2
    * - slot settings with ``MIN_SLOT`` below 4,096 words
      - as release 1.1
      - when four slots start while the front end still works on the oldest
@@ -300,6 +310,7 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
        before it, and its status packet does not show it. Keep ``MIN_SLOT``
        at or above 4,096 with these releases
      - mended: every slot keeps its own settings
+     - as release 1.2
    * - scan enable between shift and capture
      - as release 1.1
      - not timed, because both scan modes held ``sample_valid`` constant.
@@ -308,6 +319,7 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
        gate sees it before the next edge
      - mended: timed in capture at its budget of 0 to 16 ns, setup
        +11.074 ns at slow and hold +0.481 ns at fast
+     - as release 1.2
    * - fill in the keep-out
      - as release 1.1
      - Activ, GatPoly and Metal2 fill lies in bands along the keep-out's west
@@ -317,6 +329,7 @@ checks (``signoff/pending``), with releases 1.0 and 1.1 beside them.
        keep-out
      - mended: only the TopMetal1 and TopMetal2 straps lie inside, and the
        density windows beside it meet the kit's minimum
+     - as release 1.2
 
 Hand-off views
 --------------

@@ -1,12 +1,13 @@
 Status
 ======
 
-The current layout of Lipari-DEMOD is release 1.2, the layout of the
-repaired RTL, laid out once from synthesis (``runs/repair_layout.rst``, third
-run). The sign-off command passes it; the project's own routed skew target
-is missed, and its GDS breaks the kit's TopMetal2 rule TM2.bR twice, which
-the grid now mends in a layout not yet rebuilt (below). Release 1.1 (``runs/release_1_1.rst``) keeps five faults
-that release 1.2 mends.
+The current layout of Lipari-DEMOD is release 1.3: release 1.2's design
+(the layout of the repaired RTL, ``runs/repair_layout.rst``, third run) with
+the core ring's TopMetal2 sides 5.0 um apart, laid out again from synthesis
+(``runs/topmetal2_rings.rst``). The sign-off command passes it and its GDS
+meets the kit's TopMetal2 rule TM2.bR, which release 1.2's GDS breaks twice
+(below); the project's own routed skew target is missed. Release 1.1
+(``runs/release_1_1.rst``) keeps five faults that release 1.2 mends.
 
 Closed
 ------
@@ -39,35 +40,42 @@ These parts of the project are complete:
 * release 1.0 with its sign-off (``runs/release_1_0.rst``), ``make
   signoff`` from a clean checkout with SIGNOFF PASS
   (``runs/clean_rebuild.rst``), release 1.1 (``runs/release_1_1.rst``), and
-  release 1.2 with the five repairs (``runs/repair_layout.rst``)
+  release 1.2 with the five repairs (``runs/repair_layout.rst``), and
+  release 1.3 with the TopMetal2 rings 5.0 um apart
+  (``runs/topmetal2_rings.rst``)
 * the antenna stage and the strict antenna reading: 0 markers on the
-  release 1.2 GDS, 0 on the release 1.1 GDS (``runs/antenna_stage.rst``)
+  release 1.3 and 1.2 GDS, 0 on the release 1.1 GDS
+  (``runs/antenna_stage.rst``)
+* the TopMetal2 space beside wide lines (TM2.bR): 0 markers on the release
+  1.3 GDS (``runs/topmetal2_rings.rst``)
 
 Open items
 ----------
 
 The items below are open on the current layout, in the design or in its
-tests.
+tests, but for the first: a known issue of release 1.2 that release 1.3
+closes.
 
-TopMetal2 ring spacing (TM2.bR)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+TopMetal2 ring spacing (TM2.bR) in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Known issue ``lipari_demod:drc:rule/TM2.bR``. The kit's design rules (5.25)
-ask 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of
-more than 50 um. In release 1.2 the 10 um VDD and VSS rings on TopMetal2 are
-4.0 um apart along the south and north sides, which breaks the rule twice, at
-(1694.40, 422.26) and (1694.40, 2571.50). The sign-off command's ``drc`` does
-not check the rule, and the kit's own table for it reports nothing even on
-two 10 um lines 4.0 um apart (``runs/topmetal2_rings.rst``), so the project
-checks it with its own deck (``make topmetal2`` on the final GDS, ``make
-topmetal2-grid`` on the power grid stage).
+Known issue ``lipari_demod:drc:rule/TM2.bR``, closed in release 1.3. The
+kit's design rules (5.25) ask 5.0 um beside a TopMetal2 line wider than
+5.0 um over a parallel run of more than 50 um. In release 1.2 the 10 um VDD
+and VSS rings on TopMetal2 are 4.0 um apart along the south and north sides,
+which breaks the rule twice, at (1694.40, 422.26) and (1694.40, 2571.50).
+Releases 1.0 and 1.1 have the same ring settings and core outline, so the
+same gaps; ``make topmetal2`` has not been run on their GDS. The sign-off
+command's ``drc`` does not check the rule, and the kit's own table for it
+reports nothing even on two 10 um lines 4.0 um apart
+(``runs/topmetal2_rings.rst``), so the project checks it with its own deck
+(``make topmetal2`` on the final GDS, ``make topmetal2-grid`` on the power
+grid stage).
 
-The grid at ``2896d19`` keeps 4.0 um between the TopMetal1 rings and 5.0 um
-between the TopMetal2 rings; ``make topmetal2-grid`` finds the two markers on
-the grid stage of ``a127f99`` and none on that of the repair. The layout of
-the repaired grid has not been built to the final GDS, so ``make topmetal2``
-has not been run on it and it has no sign-off. Release 1.2 keeps the two
-markers.
+Release 1.3 keeps 4.0 um between the TopMetal1 rings and 5.0 um between the
+TopMetal2 rings. ``make topmetal2-grid`` finds the two markers on the grid
+stage of release 1.2 and none on that of release 1.3, and ``make topmetal2``
+finds 0 markers on the release 1.3 GDS.
 
 Routed core register skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,7 +83,7 @@ Routed core register skew
 The specification (Clock trees) limits the core register skew at slow to
 0.40 ns. The tree stage reads 0.329 ns with placement estimates, but after
 routing the core registers spread over 0.781 ns at slow (3.873 to 4.653 ns in
-release 1.2; 0.700 ns in release 1.1). ``make clock-tree-report-routed`` fails on this figure,
+releases 1.2 and 1.3; 0.700 ns in release 1.1). ``make clock-tree-report-routed`` fails on this figure,
 and the item stays in ``signoff/pending`` with its best figure and its cause.
 Setup and hold are computed with the routed clock and pass at every corner,
 so the skew costs no timing that sign-off sees.
@@ -132,9 +140,10 @@ The strict antenna reading (``make strict-antenna``, the kit's deck without
 credit for diffusion that only a higher metal joins) found 4 gates over the
 ratio of 200 on the clean rebuild's GDS (``runs/strict_antenna.rst``), and
 finds 0 markers on the release 1.1 GDS and 0 markers on the release 1.2
-GDS after the antenna stage (``runs/antenna_stage.rst``,
-``runs/repair_layout.rst``). The stage's first rule, that every SRAM input
-has its diode or driver joined at Metal2, is not met in release 1.2 for
+and 1.3 GDS after the antenna stage (``runs/antenna_stage.rst``,
+``runs/repair_layout.rst``, ``runs/topmetal2_rings.rst``). The stage's first
+rule, that every SRAM input has its diode or driver joined at Metal2, is not
+met in releases 1.2 and 1.3 for
 302 of the 3,152 SRAM inputs (joined at Metal3 for 240, Metal4 for 60, Metal5 for 2; 311 in release 1.1).
 They trace at 47.8 or less against 200. Their diodes stack
 in rows further from dense pins or sit a site aside, and the router joined
@@ -143,7 +152,7 @@ them higher.
 Setup margin
 ~~~~~~~~~~~~
 
-The worst setup at slow is +0.034 ns in release 1.2, on lane 0's phase loop, ``factor_i[1]`` to ``error_i[8]``
+The worst setup at slow is +0.034 ns in releases 1.2 and 1.3, on lane 0's phase loop, ``factor_i[1]`` to ``error_i[8]``
 (+0.013 ns in release 1.1). The margin
 above the specified 0.26 ns setup uncertainty and 5% OCV is thin.
 

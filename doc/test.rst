@@ -101,7 +101,7 @@ flip-flop and clock gate. At the pins they assume:
      - valid 20 ns after the edge, held until the next rising edge
      - ``core_clk`` rising
 
-In the sign-off of release 1.2, setup and hold are met in shift and capture
+In the sign-off of releases 1.2 and 1.3, setup and hold are met in shift and capture
 at every corner: setup +0.217 ns at slow, hold +0.041 ns in shift
 and +0.037 ns in capture at fast, at least. A test then runs as
 follows:
@@ -125,7 +125,7 @@ follows:
 
 Change ``sample_valid`` from 0 to 16 ns after a rising edge of ``core_clk``,
 as you do the scan inputs. ``make check-layout`` reports the enable's worst
-setup and hold slack in capture at slow and fast: in release 1.2, +11.074 ns
+setup and hold slack in capture at slow and fast: in releases 1.2 and 1.3, +11.074 ns
 and +0.481 ns on all 10,655 pins. Release 1.1 held the enable constant in
 both modes, so in that layout the change is not timed.
 
@@ -171,7 +171,7 @@ Chains
 All flip-flops of the core and sample domains are mux-D scan flip-flops
 (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2``) on 16 chains. The chains are
 stitched after placement, in placement order, and differ in length by one cell
-at most. In release 1.2 they hold 640 or 641 flip-flops each (chain table
+at most. In releases 1.2 and 1.3 they hold 640 or 641 flip-flops each (chain table
 below); in releases 1.0 and 1.1, 633 or 634.
 
 Within a chain the flip-flops of one domain come together, so a chain passes
@@ -180,7 +180,7 @@ is placed at that crossing. Its gate is the clock of the launching flip-flop,
 and it is transparent while that clock is low, so the first flip-flop of the
 other domain receives the bit half a cycle after launch and skew of up to half
 a cycle between the trees cannot cause a hold failure. The latch is not a
-shift stage and does not count in the chain length. In release 1.2 the only
+shift stage and does not count in the chain length. In releases 1.2 and 1.3 the only
 lockup latch is ``scan_lockup_15_0``, between the 524 core-domain
 flip-flops of chain 15 and its 117 sample-domain flip-flops, ahead of
 position 524. In releases 1.0 and 1.1 it was ``scan_lockup_13_0``, ahead of

@@ -46,3 +46,4 @@ repair3_skew,skew stage of the third repair run (a63fdd0; func at slow and fast)
 repair3_trim,two trim passes of the third repair run (0562d33; func at slow and fast),,,2508.48 x 2109.24,5.291,,,+0.036,+0.036,0.000,+0.006,0 (router),repair_layout.rst
 repair3_antenna,antenna stage of the third repair run (func at slow and fast),,,2508.48 x 2109.24,5.291,,,+0.034,+0.034,0.000,+0.037,0 (router),repair_layout.rst
 release_1_2,sign-off of the third repair run after the capture trim pass and the refill (656957c; SIGNOFF PASS; release 1.2),83032,1401464,2508.48 x 2109.24,5.291,57.87,,+0.034,+0.034,0.000,+0.037,0,repair_layout.rst
+release_1_3,sign-off of release 1.2 rebuilt with the TopMetal2 rings 5.0 um apart (8626b20; SIGNOFF PASS; 0 TM2.bR markers; release 1.3),83032,1401464,2508.48 x 2109.24,5.291,57.87,,+0.034,+0.034,0.000,+0.037,0,topmetal2_rings.rst

@@ -87,19 +87,65 @@ Readings
      - 4,177
      - 0
 
-What was not run
-----------------
+``make topmetal2`` on the final GDS, 2026-12-28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final GDS
+     - TopMetal2 polygons
+     - TM2.bR markers
+   * - release 1.3 (the repair, built at ``8626b20``)
+     - 6,134 (199 wider than 5.0 um)
+     - 0
+
+The repaired layout
+-------------------
 
 The grid change reruns every stage from placement on. The layout of the
 repair was rebuilt from synthesis in one build folder, with the flow inputs
-of ``2896d19``, from 10:44 UTC on 2026-12-28. When this record was written it
-had finished the stages through the skew stage (14:46) and was in the first
-trim pass; the trim passes, the antenna stage, the finish and the GDS had not
-run. The skew stage's own reports (the flow's, not the sign-off's) read setup
-+0.035 ns at slow in func and mbist, +0.658 ns at typical and +0.918 ns at
-fast, and hold +0.046 ns at slow and +0.006 ns at fast, before the trim and
-antenna stages' hold repairs.
+of ``2896d19``: synthesis to the second trim pass from 10:44 to 15:47 UTC on
+2026-12-28, and the antenna stage, the third trim pass, the finish and the
+GDS from 16:37 at ``8626b20``, whose stage keys equal those of ``2896d19``
+(the commits between add checks and documents only). The sign-off batch ran
+at ``8626b20`` on that build folder:
 
-So ``make topmetal2`` has not been run on a final GDS with the repair, and
-that layout has no sign-off. Release 1.2's figures stay those of its layout,
-which keeps the two markers.
+.. code-block:: text
+
+   make -k -j 6 SIGNOFF="signoff run signoff/lipari_demod.toml --record" \
+       handoff signoff-full strict-antenna scan-shift xcheck check-layout \
+       check-keepout clock-tree-report clock-tree-report-routed \
+       congestion-map layout-render topmetal2 topmetal2-grid
+   make signoff-ir-mbist
+
+It printed, of the repair:
+
+.. code-block:: text
+
+   TOPMETAL2 PASS: 0 TM2.bR markers in lipari_demod, 6134 TopMetal2 polygons, 199 wide, 0.3 min
+   SIGNOFF PASS lipari_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+On the final GDS the TopMetal2 rings lie at y 409.26 to 419.26 um (VDD) and
+424.26 to 434.26 um (VSS) on the south side, and 2,559.50 to 2,569.50 um
+(VSS) and 2,574.50 to 2,584.50 um (VDD) on the north side: 5.0 um apart on
+both sides (read with KLayout from the merged TopMetal2 shapes across
+x = 1,694.4 um).
+
+Every sign-off figure equals that of release 1.2 at the precision the
+sign-off reports it: setup +0.034 ns at slow in func and mbist, +0.658 ns at
+typical, +0.918 ns at fast; hold +0.037 ns at least; 83,032 standard cells,
+routed utilization 57.87%; 4,933,837 um of signal wire on Metal2 to Metal5;
+0 router markers; DRC 0 markers on 591 rules with density, LVS 25 of 25;
+static IR drop 0.51% at 102.8 mW (slot-end peak) and 0.55% at 112.7 mW
+(memory BIST, ``make signoff-ir-mbist``, which prints SIGNOFF PARTIAL as it
+runs only ``power`` and ``ir``). The project's own checks read as on release
+1.2: strict antenna reading 0 markers (302 SRAM inputs joined above Metal2,
+47.8 at most), scan shift of the final netlist passes, 16 chains of 640 to
+641 flops, scan wire 4.31%, hold buffers 1.62%, keep-out clean. The routed
+core register skew is 0.781 ns at slow, and ``make clock-tree-report-routed``
+fails on it as on release 1.2 (the one pending row). The ring moves only
+supply shapes outside the core, so placement, the trees and the signal
+routes come out as before.
+
+This layout is release 1.3 (tag ``v1.3``). Release 1.2's GDS keeps the two
+markers.

@@ -10,7 +10,7 @@ IEEE 1149.1 TAP.
 
 ![Current layout](runs/lipari_layout.png)
 
-The picture is the GDS of release 1.2 with seal ring and fill, drawn by
+The picture is the GDS of release 1.3 with seal ring and fill, drawn by
 `make layout-render` (`scripts/layout_render.py`) in the release run.
 
 The specification (`doc/plan.rst`), interface, integration notes, test
@@ -19,10 +19,13 @@ records and layout pictures in `runs/`.
 
 ## Targets and results
 
-The figures are from the release 1.2 run ([record](runs/repair_layout.rst),
-third run): the layout of the repaired RTL, built stage by stage in one build
-folder, with every stage key equal to that of `656957c`, and its sign-off
-batch at that commit. `runs/signoff.csv` holds its sign-off figures.
+The figures are from the release 1.3 run ([record](runs/topmetal2_rings.rst)):
+release 1.2's design with the TopMetal2 rings 5.0 um apart, built stage by
+stage in one build folder with the stage keys of `2896d19`, and its sign-off
+batch at `8626b20` (equal stage keys). Every sign-off figure equals that of
+release 1.2 ([record](runs/repair_layout.rst), third run) at the precision
+the sign-off reports; `runs/signoff.csv` holds them, and the release 1.3
+run wrote the same values.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
@@ -55,7 +58,7 @@ batch at that commit. `runs/signoff.csv` holds its sign-off figures.
 | Routing, antennas, placement, macros, grid | clean | pass, with no short, open or router marker | sign-off `routing`, `antenna`, `placement`, `macros`, `grid` |
 | Antennas with no credit for diffusion joined above the layer judged | no gate over the ratio of 200 | 0 markers on the release GDS, after the antenna stage ([antenna stage](runs/antenna_stage.rst)) | `make strict-antenna` |
 | DRC (the kit's main rules and density), LVS | clean | DRC 0 markers on 591 rules with density (extra rules not run). LVS 25 of 25 items | sign-off `drc`, `lvs` |
-| TopMetal2 space beside wide lines (the kit's design rules, 5.25, TM2.bR) | 5.0 um beside a line wider than 5.0 um over a run above 50 um | **missed** in release 1.2: 2 markers, where the 10 um VDD and VSS rings stand 4.0 um apart along the south and north sides. Repaired in the grid at `2896d19` (0 markers on its grid stage); the final GDS of the repair is not built yet (Status, below; [record](runs/topmetal2_rings.rst)) | `make topmetal2`, `make topmetal2-grid` |
+| TopMetal2 space beside wide lines (the kit's design rules, 5.25, TM2.bR) | 5.0 um beside a line wider than 5.0 um over a run above 50 um | met: 0 markers on the final GDS, with the 10 um VDD and VSS rings 5.0 um apart on TopMetal2, and 0 on the grid stage. Release 1.2 **misses** it with 2 markers, where those rings stand 4.0 um apart (Known issues, below; [record](runs/topmetal2_rings.rst)) | `make topmetal2`, `make topmetal2-grid` |
 
 ## Status
 
@@ -64,12 +67,10 @@ Closed: the specification, interface, bit-exact reference model, full RTL at
 RTL freeze table lists) and bench, the physical flow to the GDS with seal ring
 and fill, the antenna stage and the strict antenna reading, the hand-off
 views, the scan shift simulation of the final netlist, release 1.0 with its
-sign-off, a clean rebuild with SIGNOFF PASS, release 1.1, and release 1.2,
-the layout of the repaired RTL, with SIGNOFF PASS.
-
-main is at the grid repair for TM2.bR (below), whose layout has not been
-rebuilt to the final GDS or signed off; every figure above is that of the
-release 1.2 layout (`a127f99`).
+sign-off, a clean rebuild with SIGNOFF PASS, release 1.1, release 1.2, the
+layout of the repaired RTL, with SIGNOFF PASS, and release 1.3, its layout
+with the TopMetal2 rings 5.0 um apart, with SIGNOFF PASS and no TM2.bR
+marker. The figures above are those of release 1.3 (tag `v1.3`).
 
 ### Known issues
 
@@ -77,17 +78,17 @@ release 1.2 layout (`a127f99`).
   TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run
   of more than 50 um) twice, at (1694.40, 422.26) and (1694.40, 2571.50):
   the 10 um VDD and VSS rings on TopMetal2 are 4.0 um apart along the south
-  and north sides. The sign-off command's `drc` does not check this rule.
-  The grid now keeps 5.0 um between the TopMetal2 rings (`2896d19`), and
-  `make topmetal2-grid` finds 0 markers on its grid stage; the layout of
-  that grid has not reached the final GDS, so `make topmetal2` has not been
-  run on it and release 1.2 keeps the two markers
-  ([record](runs/topmetal2_rings.rst)).
+  and north sides. The sign-off command's `drc` does not check this rule;
+  `make topmetal2` does. Release 1.3 keeps 5.0 um between the TopMetal2
+  rings, and `make topmetal2` finds 0 markers on its final GDS. Releases 1.0
+  and 1.1 have the same ring settings and core outline, so their rings are
+  4.0 um apart in the same places; `make topmetal2` has not been run on
+  their GDS ([record](runs/topmetal2_rings.rst)).
 
 Open, with details in [status](doc/status.rst):
 
 - The routed core register skew misses its target: 0.781 ns at slow in
-  release 1.2 against 0.40 ns. Five attempts on earlier layouts missed it: the
+  releases 1.2 and 1.3 against 0.40 ns. Five attempts on earlier layouts missed it: the
   balance through the clock gates ([tree](runs/clock_tree_balance.rst)), a
   routed-tree balance on estimates ([touch-up](runs/post_route_touchup.rst)),
   master swaps on the extraction ([swaps](runs/routed_clock_balance.rst)),
@@ -107,6 +108,26 @@ Open, with details in [status](doc/status.rst):
   sample early, `SYNC_MIN` at 52 takes about 0.1% of noise-only units as
   bursts, scan shift is simulated without delays, and a redundant soft-bit
   gate is left in the RTL.
+
+## Release 1.3
+
+Release 1.3 (tag `v1.3`) is release 1.2's RTL, constraints and flow with
+the core ring's TopMetal2 sides 5.0 um apart (`grid_ring_spacing` in
+`flow/settings.tcl`), so that it meets the kit's rule TM2.bR; the TopMetal1
+sides stay 4.0 um apart. The outer VDD ring moves 1 um outwards on the south
+and north sides, and two VDD pad fingers grow to reach it. The layout was
+rebuilt from synthesis in one build folder ([record](runs/topmetal2_rings.rst)).
+The sign-off batch's targets with `make topmetal2` and `make
+topmetal2-grid`, at `8626b20` on that build folder, printed:
+
+    TOPMETAL2 PASS: 0 TM2.bR markers in lipari_demod, 6134 TopMetal2 polygons, 199 wide, 0.3 min
+    SIGNOFF PASS lipari_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every sign-off figure, the strict antenna reading, the scan shift run and
+the layout checks read as on release 1.2; the routed core register skew,
+0.781 ns at slow, still misses its 0.40 ns target and stays in
+`signoff/pending`. The chip does not meet every target of its
+specification.
 
 ## Repairs in release 1.2
 
