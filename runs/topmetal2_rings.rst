@@ -147,5 +147,14 @@ fails on it as on release 1.2 (the one pending row). The ring moves only
 supply shapes outside the core, so placement, the trees and the signal
 routes come out as before.
 
-This layout is release 1.3 (tag ``v1.3``). Release 1.2's GDS keeps the two
-markers.
+This layout is release 1.3 (tag ``v1.3``, ``0c262b1``). At that commit, on
+the same build folder (equal stage keys, so no stage was rebuilt), ``make -k
+signoff-full topmetal2`` printed the same TOPMETAL2 line and, with the
+``record`` item comparing the run's figures against ``runs/signoff.csv``
+(22 of 22 within 2%):
+
+.. code-block:: text
+
+   SIGNOFF PASS lipari_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.2's GDS keeps the two markers.

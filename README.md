@@ -123,6 +123,13 @@ topmetal2-grid`, at `8626b20` on that build folder, printed:
     TOPMETAL2 PASS: 0 TM2.bR markers in lipari_demod, 6134 TopMetal2 polygons, 199 wide, 0.3 min
     SIGNOFF PASS lipari_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+At the release commit `0c262b1`, on the same build folder (equal stage keys,
+so no stage was rebuilt), `make -k signoff-full topmetal2` printed the same
+TOPMETAL2 line and, with the run's figures compared against
+`runs/signoff.csv`:
+
+    SIGNOFF PASS lipari_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Every sign-off figure, the strict antenna reading, the scan shift run and
 the layout checks read as on release 1.2; the routed core register skew,
 0.781 ns at slow, still misses its 0.40 ns target and stays in
